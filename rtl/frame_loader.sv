@@ -1,0 +1,427 @@
+module frame_loader
+  import frame_builder_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  input  logic                                desc_valid,
+  input  logic [2:0]                          desc_port,
+  input  logic [7:0]                          desc_pb_count,
+  input  logic [6:0]                          desc_sym_count,
+  input  logic [2:0]                          desc_start_interval,
+  input  logic [2:0]                          desc_interval_count,
+  input  logic [63:1]                         desc_interval_step,
+  output logic [PORTS-1:0]                    desc_full,
+
+  input  logic                                pb_waiting,
+  input  logic [2:0]                          pb_port,
+  input  logic                                beat_valid,
+  input  logic [7:0]                          beat_data,
+  input  logic [3:0]                          beat_count,
+  input  logic                                beat_last,
+  output logic                                beat_pop,
+  output logic                                beat_shift,
+  output logic [2:0]                          beat_shift_size,
+  output logic                                pb_done,
+
+  input  logic [PORT_STREAMS-1:0][1:0]        slot_valid,
+  input  logic [PORT_STREAMS-1:0][1:0][2:0]   slot_tag,
+  input  logic [PORT_STREAMS-1:0][1:0][13:0]  slot_total,
+
+  output logic                                chunk_valid,
+  output logic [7:0]                          chunk_bits,
+  output logic [6:0]                          chunk_size,
+  output logic [2:0]                          chunk_port,
+  output logic                                chunk_stream,
+  output logic                                chunk_first,
+  output logic                                chunk_sym_end,
+  output logic                                chunk_close,
+  input  logic                                chunk_accept,
+
+  output logic                                event_frame_truncated,
+  output logic                                event_frame_late
+);
+
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] NEXT = 3'd1;
+  localparam logic [2:0] LOOK = 3'd2;
+  localparam logic [2:0] MOVE = 3'd3;
+  localparam logic [2:0] DROP = 3'd4;
+
+  // current frame of each port
+  logic [PORTS-1:0]             active;
+  logic [PORTS-1:0]             dropping;
+  logic [PORTS-1:0][7:0]        pbs_left;
+  logic [PORTS-1:0][5:0]        syms_after;
+  logic [PORTS-1:0][2:0]        interval;
+  logic [PORTS-1:0][2:0]        interval_count;
+  logic [PORTS-1:0]             stream;
+  logic [PORTS-1:0]             fresh;
+  logic [PORTS-1:0][13:0]       ss_left;
+  logic [PORTS-1:0][62:0]       step;
+
+  // queued frame of each port
+  logic [PORTS-1:0]             queued;
+  logic [PORTS-1:0][7:0]        queued_pb_count;
+  logic [PORTS-1:0][5:0]        queued_syms_after;
+  logic [PORTS-1:0][2:0]        queued_interval;
+  logic [PORTS-1:0][2:0]        queued_interval_count;
+  logic [PORTS-1:0][62:0]       queued_step;
+
+  logic [PORTS-1:0]             finish_here;
+  logic [PORTS-1:0]             take_queued;
+  logic [PORTS-1:0]             desc_current;
+  logic [PORTS-1:0]             desc_queue;
+  logic [PORTS-1:0]             active_next;
+  logic [PORTS-1:0]             queued_next;
+
+  // frame being worked on
+  logic [2:0]                   phase;
+  logic [2:0]                   work_port;
+  logic                         work_pad;
+  logic [7:0]                   work_pbs_left;
+  logic [5:0]                   work_syms_after;
+  logic [2:0]                   work_interval;
+  logic                         work_stream;
+  logic                         work_fresh;
+  logic [13:0]                  work_ss_left;
+  logic                         work_first;
+  logic                         late_raised;
+
+  logic [2:0]                   phase_next;
+  logic                         work_pad_next;
+  logic [7:0]                   work_pbs_left_next;
+  logic [5:0]                   work_syms_after_next;
+  logic [2:0]                   work_interval_next;
+  logic                         work_stream_next;
+  logic                         work_fresh_next;
+  logic [13:0]                  work_ss_left_next;
+  logic                         work_first_next;
+  logic                         late_raised_next;
+
+  logic                         stall;
+  logic                         produce;
+  logic                         writeback;
+  logic                         finish;
+  logic                         step_shift;
+  logic                         truncated;
+  logic                         late;
+  logic [7:0]                   bits_next;
+  logic [6:0]                   size_next;
+  logic                         sym_end_next;
+  logic                         close_next;
+
+  // job choice
+  logic [PORTS-1:0]             pad_only;
+  logic                         pad_found;
+  logic [2:0]                   pad_port;
+  logic                         pick_go;
+  logic [2:0]                   pick_port;
+
+  // stream-symbol lookup
+  logic [3:0]                   look_stream;
+  logic                         look_hit0;
+  logic                         look_hit1;
+  logic                         look_found;
+  logic [13:0]                  look_total;
+
+  // cutting a beat at the stream-symbol end
+  logic                         ss_small;
+  logic                         ss_short;
+  logic                         ss_ends;
+  logic                         pad_ends;
+  logic [3:0]                   take_size;
+  logic [7:0]                   take_mask;
+
+  assign stall = chunk_valid & ~chunk_accept;
+
+  always_comb begin
+    pad_found = 1'b0;
+    pad_port = '0;
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      pad_only[port] = active[port] && !dropping[port] && pbs_left[port] == 8'd0;
+      if (pad_only[port]) begin
+        pad_found = 1'b1;
+        pad_port = 3'(port);
+      end
+    end
+  end
+
+  // a waiting PB goes first, frames without PBs only when none waits
+  assign pick_port = pb_waiting ? pb_port : pad_port;
+  assign pick_go = pb_waiting ? active[pb_port] : pad_found;
+
+  assign look_stream = {work_port, work_stream};
+  assign look_hit0 = slot_valid[look_stream][0] && slot_tag[look_stream][0] == work_interval;
+  assign look_hit1 = slot_valid[look_stream][1] && slot_tag[look_stream][1] == work_interval;
+  assign look_found = look_hit0 | look_hit1;
+  assign look_total = look_hit0 ? slot_total[look_stream][0] : slot_total[look_stream][1];
+
+  assign ss_small = work_ss_left[13:4] == 10'd0;
+  assign ss_short = ss_small && work_ss_left[3:0] < beat_count;
+  assign ss_ends = ss_small && work_ss_left[3:0] <= beat_count;
+  assign pad_ends = work_ss_left <= 14'd64;
+  assign take_size = ss_short ? work_ss_left[3:0] : beat_count;
+  assign beat_shift_size = work_ss_left[2:0];
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      take_mask[bit_index] = 4'(bit_index) < take_size;
+    end
+  end
+
+  // job steps
+  always_comb begin
+    phase_next = phase;
+    work_pad_next = work_pad;
+    work_pbs_left_next = work_pbs_left;
+    work_syms_after_next = work_syms_after;
+    work_interval_next = work_interval;
+    work_stream_next = work_stream;
+    work_fresh_next = work_fresh;
+    work_ss_left_next = work_ss_left;
+    work_first_next = work_first;
+    late_raised_next = late_raised;
+    produce = 1'b0;
+    writeback = 1'b0;
+    finish = 1'b0;
+    step_shift = 1'b0;
+    truncated = 1'b0;
+    late = 1'b0;
+    beat_pop = 1'b0;
+    beat_shift = 1'b0;
+    pb_done = 1'b0;
+    bits_next = beat_data & take_mask;
+    size_next = 7'(take_size);
+    sym_end_next = ss_ends;
+    close_next = ss_ends | (!ss_short & beat_last);
+
+    if (!stall) begin
+      if (phase == IDLE) begin
+        if (pick_go) begin
+          work_pbs_left_next = pbs_left[pick_port];
+          work_syms_after_next = syms_after[pick_port];
+          work_interval_next = interval[pick_port];
+          work_stream_next = stream[pick_port];
+          work_fresh_next = fresh[pick_port];
+          work_ss_left_next = ss_left[pick_port];
+          work_pad_next = pbs_left[pick_port] == 8'd0;
+          work_first_next = 1'b0;
+          if (dropping[pick_port]) begin
+            phase_next = DROP;
+          end else if (pbs_left[pick_port] == 8'd0 || ss_left[pick_port] == 14'd0) begin
+            phase_next = NEXT;
+          end else begin
+            phase_next = MOVE;
+          end
+        end
+      end else if (phase == NEXT) begin
+        // with PB bits, the next stream-symbol is looked up only once a beat is here
+        if (work_pad || beat_valid) begin
+          if (work_fresh) begin
+            work_fresh_next = 1'b0;
+            phase_next = LOOK;
+          end else if (!work_stream) begin
+            work_stream_next = 1'b1;
+            phase_next = LOOK;
+          end else if (work_syms_after != 6'd0) begin
+            work_stream_next = 1'b0;
+            work_syms_after_next = work_syms_after - 6'd1;
+            if (step[work_port][0]) begin
+              work_interval_next = (work_interval + 3'd1 == interval_count[work_port]) ? 3'd0 : work_interval + 3'd1;
+            end
+            step_shift = 1'b1;
+            phase_next = LOOK;
+          end else if (work_pad) begin
+            finish = 1'b1;
+            phase_next = IDLE;
+          end else begin
+            truncated = 1'b1;
+            phase_next = DROP;
+          end
+        end
+      end else if (phase == LOOK) begin
+        if (look_found) begin
+          late_raised_next = 1'b0;
+          work_ss_left_next = look_total;
+          work_first_next = 1'b1;
+          phase_next = (look_total == 14'd0) ? NEXT : MOVE;
+        end else if (!late_raised) begin
+          late = 1'b1;
+          late_raised_next = 1'b1;
+        end
+      end else if (phase == MOVE) begin
+        if (work_pad) begin
+          produce = 1'b1;
+          bits_next = '0;
+          size_next = pad_ends ? work_ss_left[6:0] : 7'd64;
+          sym_end_next = pad_ends;
+          close_next = pad_ends;
+          work_ss_left_next = pad_ends ? 14'd0 : work_ss_left - 14'd64;
+          work_first_next = 1'b0;
+          if (pad_ends) begin
+            phase_next = NEXT;
+          end
+        end else if (beat_valid) begin
+          produce = 1'b1;
+          beat_pop = !ss_short;
+          beat_shift = ss_short;
+          work_ss_left_next = ss_ends ? 14'd0 : work_ss_left - 14'(beat_count);
+          work_first_next = 1'b0;
+          if (!ss_short && beat_last) begin
+            pb_done = 1'b1;
+            work_pbs_left_next = work_pbs_left - 8'd1;
+            if (work_pbs_left == 8'd1) begin
+              work_pad_next = 1'b1;
+              phase_next = ss_ends ? NEXT : MOVE;
+            end else begin
+              writeback = 1'b1;
+              phase_next = IDLE;
+            end
+          end else if (ss_ends) begin
+            phase_next = NEXT;
+          end
+        end
+      end else begin
+        if (beat_valid) begin
+          beat_pop = 1'b1;
+          if (beat_last) begin
+            pb_done = 1'b1;
+            work_pbs_left_next = work_pbs_left - 8'd1;
+            finish = work_pbs_left == 8'd1;
+            writeback = work_pbs_left != 8'd1;
+            phase_next = IDLE;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      work_port <= '0;
+      work_pad <= 1'b0;
+      work_pbs_left <= '0;
+      work_syms_after <= '0;
+      work_interval <= '0;
+      work_stream <= 1'b0;
+      work_fresh <= 1'b0;
+      work_ss_left <= '0;
+      work_first <= 1'b0;
+      late_raised <= 1'b0;
+      chunk_valid <= 1'b0;
+      event_frame_truncated <= 1'b0;
+      event_frame_late <= 1'b0;
+    end else begin
+      phase <= phase_next;
+      if (phase == IDLE && !stall) begin
+        work_port <= pick_port;
+      end
+      work_pad <= work_pad_next;
+      work_pbs_left <= work_pbs_left_next;
+      work_syms_after <= work_syms_after_next;
+      work_interval <= work_interval_next;
+      work_stream <= work_stream_next;
+      work_fresh <= work_fresh_next;
+      work_ss_left <= work_ss_left_next;
+      work_first <= work_first_next;
+      late_raised <= late_raised_next;
+      if (!stall) begin
+        chunk_valid <= produce;
+      end
+      event_frame_truncated <= truncated;
+      event_frame_late <= late;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && produce) begin
+      chunk_bits <= bits_next;
+      chunk_size <= size_next;
+      chunk_port <= work_port;
+      chunk_stream <= work_stream;
+      chunk_first <= work_first;
+      chunk_sym_end <= sym_end_next;
+      chunk_close <= close_next;
+    end
+  end
+
+  // descriptor queue
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      finish_here[port] = finish && work_port == 3'(port);
+      take_queued[port] = finish_here[port] && queued[port];
+      desc_current[port] = desc_valid && desc_port == 3'(port)
+                         && (!active[port] || (finish_here[port] && !queued[port]));
+      desc_queue[port] = desc_valid && desc_port == 3'(port) && !desc_current[port];
+      active_next[port] = take_queued[port] || desc_current[port] || (active[port] && !finish_here[port]);
+      queued_next[port] = desc_queue[port] || (queued[port] && !take_queued[port]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= '0;
+      queued <= '0;
+      desc_full <= '0;
+      dropping <= '0;
+      pbs_left <= '0;
+    end else begin
+      active <= active_next;
+      queued <= queued_next;
+      desc_full <= active_next & queued_next;
+      for (int port = 0; port < PORTS; port++) begin
+        if (take_queued[port]) begin
+          dropping[port] <= 1'b0;
+          pbs_left[port] <= queued_pb_count[port];
+        end else if (desc_current[port]) begin
+          dropping[port] <= 1'b0;
+          pbs_left[port] <= desc_pb_count;
+        end else if (writeback && work_port == 3'(port)) begin
+          dropping[port] <= phase == DROP;
+          pbs_left[port] <= work_pbs_left_next;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (take_queued[port]) begin
+        syms_after[port] <= queued_syms_after[port];
+        interval[port] <= queued_interval[port];
+        interval_count[port] <= queued_interval_count[port];
+        stream[port] <= 1'b0;
+        fresh[port] <= 1'b1;
+        ss_left[port] <= '0;
+        step[port] <= queued_step[port];
+      end else if (desc_current[port]) begin
+        syms_after[port] <= 6'(desc_sym_count - 7'd1);
+        interval[port] <= desc_start_interval;
+        interval_count[port] <= desc_interval_count;
+        stream[port] <= 1'b0;
+        fresh[port] <= 1'b1;
+        ss_left[port] <= '0;
+        step[port] <= desc_interval_step;
+      end else if (writeback && work_port == 3'(port)) begin
+        syms_after[port] <= work_syms_after_next;
+        interval[port] <= work_interval_next;
+        stream[port] <= work_stream_next;
+        fresh[port] <= work_fresh_next;
+        ss_left[port] <= work_ss_left_next;
+      end else if (step_shift && work_port == 3'(port)) begin
+        step[port] <= step[port] >> 1;
+      end
+
+      if (desc_queue[port]) begin
+        queued_pb_count[port] <= desc_pb_count;
+        queued_syms_after[port] <= 6'(desc_sym_count - 7'd1);
+        queued_interval[port] <= desc_start_interval;
+        queued_interval_count[port] <= desc_interval_count;
+        queued_step[port] <= desc_interval_step;
+      end
+    end
+  end
+
+endmodule
