@@ -1,0 +1,386 @@
+Frame builder specification
+===========================
+
+The frame builder is the shared transmit back end of an eight-port powerline
+head-end. It takes 512-byte MAC segments for any port, turns each into a
+520-byte PHY block (PB), turbo-encodes and channel-interleaves the block, and
+loads the coded bits onto the symbols of the port's two MIMO streams by the
+tone map of each symbol's interval. A capacity unit answers frame requests from
+the MAC scheduler with the number of PBs that fit in a frame and the pad
+length. The answered request becomes the frame's descriptor, which drives the
+rest of the block.
+
+The block is one flat level, ``frame_builder``, in ASAP7 on a seven-layer
+stack (M1 to M7) at 1.0 GHz. Ports, fields and registers are specified in
+``interface.rst``. This document gives the function behind them.
+
+Units and data flow
+-------------------
+
+Data flows from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Memories
+   * - segment stager
+     - ``segment_stager``
+     - segment ingest, two slots per port, PB assembly with header and CRC-32, PB dispatch
+     - 2 x ``sram_256x128``
+   * - capacity unit
+     - ``capacity_unit``
+     - capacity and interval tables, frame request loop, descriptors
+     - none
+   * - encoder lane (2)
+     - ``encoder_lane``
+     - block buffer, turbo encoder, puncturing, channel interleaver
+     - ``sram_256x64`` and ``sram_256x128`` each
+   * - bit loader
+     - ``bit_loader``
+     - tone-map slots, frame loading, pad, mapper credits
+     - 2 x ``sram_256x256``
+   * - register bridge
+     - ``register_bridge``
+     - APB slave in ``pclk``, four-phase handshake into ``clk``, register file
+     - none
+
+A PB of a port is dispatched to a lane only against a frame descriptor of
+that port. The lanes encode PBs in the order they receive them, and the bit
+loader takes PBs in exactly the dispatch order, so a lane never holds a PB that
+the loader cannot take next.
+
+Segment stager
+--------------
+
+Ingest
+~~~~~~
+
+A segment is exactly 32 beats of 128 bits on ``seg_*``. The first beat after
+reset, and the first beat after a beat with ``seg_tlast``, starts a segment.
+The port and the MAC header field are taken from ``seg_tuser`` of the first
+beat and ignored on later beats.
+
+At its first beat a segment is given the lowest-numbered free slot of its
+port. Slot 0 of port p is words 32p to 32p+31 of the first stager SRAM, and
+slot 1 is the same words of the second. Beat b is written to word 32p+b. A
+slot completes when ``seg_tlast`` comes with beat 31. A segment that ends
+earlier, or whose beat 31 has no ``seg_tlast``, is discarded up to its
+``seg_tlast``. Its slot stays free and the event ``seg_discard`` is counted. A
+segment for a port with no free slot is discarded in the same way and counted
+as ``seg_overrun``. Each discarded segment raises exactly one event: an
+overrun at its first beat, a short segment at its ``seg_tlast`` and a long one
+at its beat 31. The stager never lowers ``seg_tready`` for a full port.
+``seg_slot_free[p]`` tells the MAC that port p has a free slot.
+
+PB format
+~~~~~~~~~
+
+A PB is 520 bytes: a 4-byte header, the 512 bytes of the segment and a 4-byte
+CRC. Bytes are numbered from 0, and byte i of a 128-bit beat is bits
+[8i+7:8i].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0 to 2
+     - MAC header field, ``seg_tuser[7:0]``, ``[15:8]``, ``[23:16]``
+   * - 3
+     - PB sequence number of the port (8 bits, counts the port's dispatched PBs from 0 after reset)
+   * - 4 to 515
+     - segment byte 16b+i at byte 4+16b+i (b beat, i byte within the beat)
+   * - 516 to 519
+     - CRC-32 of bytes 0 to 515, least significant byte first
+
+The CRC is the IEEE 802.3 CRC-32: polynomial 0x04C11DB7, reflected input and
+output, initial value 0xFFFFFFFF and final exclusive-or 0xFFFFFFFF. The PB is
+moved as 65 words of 64 bits, byte 8w+i in bits [8i+7:8i] of word w. PB bit n
+(0 to 4159) is bit n mod 8 of byte n div 8.
+
+Dispatch
+~~~~~~~~
+
+The stager keeps a queue of two descriptors per port, each with its code rate
+and the number of PBs still to send. Descriptors with no PB are not queued.
+Port p is eligible when its head descriptor has PBs to send and p has a
+complete slot. Eligible ports are served round robin, starting after the last
+port served, and port 0 is served first after reset. The PB goes to the
+lowest-numbered lane that has a free block buffer slot, and is taken from the
+port's older complete slot. The stager writes the 65 words into the lane in
+order, frees the stager slot, counts the PB against the descriptor and reports
+the dispatch (lane, port, rate) to the bit loader in the cycle of the first
+word. A segment beat written to a stager SRAM wins over a read by the
+assembler, so the words can reach the lane with gaps.
+
+Capacity unit
+-------------
+
+Tables
+~~~~~~
+
+For each port the active table holds the length of the half mains cycle in
+symbols (L, 1 to 255, 0 while the port is not set up), the number of intervals
+(n, 1 to 6), the last symbol of each interval (end[0] to end[5]) and, for each
+stream and interval, the bits per symbol (15 bits). Symbols of the half cycle
+are numbered 0 to L-1. Symbol s belongs to the first interval j with
+s <= end[j]. A symbol after end[n-1] belongs to interval n-1.
+
+APB writes go to one shadow table in the register file. A write to ``COMMIT``
+copies the shadow table into the active table of the named port. The copy
+waits until no request is in the unit, so a request never sees half an update,
+and the APB access completes after the copy.
+
+Requests
+~~~~~~~~
+
+A request names the port, the start symbol, the symbol count (1 to 64), the
+code rate and the demand in PBs (0 to 255). The coded PB length C is 8,320 bits
+at rate 1/2, 5,460 at 16/21 and 4,680 at 16/18. The demand in bits is
+min(demand x C, 2^21 - 1).
+
+The loop visits the symbols s_i = (start + i) mod L, for i = 0 to count - 1,
+one a cycle. Each symbol's capacity is the sum of both streams' bits per symbol
+in its interval. The loop adds the capacity to the running fill and stops after
+the first symbol at which the fill is at least the demand in bits, or after
+the last symbol. The frame ends at the symbol where the loop stops, so the
+number of frame symbols is that symbol's i plus 1. Then
+
+* the PB count is the smaller of the demand and floor(fill / C),
+* the pad is fill - PB count x C bits.
+
+A demand of zero gives a frame of one symbol with no PB.
+
+A request is rejected, with no descriptor, when its rate is 3
+(``BAD_RATE``), when the port's table is not set up or the start symbol is not
+below L (``NO_TABLE``), when the port's start symbol lies in neither the port's
+current interval nor the next one (``LATE``), or when the port already has two
+frames that the bit loader has not finished (``QUEUE_FULL``), checked in that
+order. A table with an interval count of 0 or 7 counts as not set up. The next
+interval of j is j+1, or 0 after n-1. The current interval and the queue state
+are sampled at edge 2. A rejected request's response carries its status
+and zeros in the PB count, pad and symbol fields.
+
+Timing
+~~~~~~
+
+``req_ready`` is high only while the unit is empty, so no request waits
+behind another. Counting the clock edge that accepts a request as edge 0, the
+request is decoded at edges 1 and 2, the loop runs at edges 3 to 66, the PB
+count and pad are formed at edges 67 and 68, and ``rsp_valid`` rises at edge
+69 for every request, accepted or rejected. The descriptor is issued to the
+stager and the bit loader at the same edge. The response is held until
+``rsp_ready``, and ``req_ready`` rises again in the cycle after the response
+is taken. ``req_ready`` is also low while a commit waits, so a commit is never
+delayed by more than one request.
+
+Encoder lane
+------------
+
+Each lane has a block buffer (``sram_256x64``) with two PB slots and an
+interleaver SRAM (``sram_256x128``) with two coded-PB slots. A PB moves from
+the stager into a free block-buffer slot, is encoded into a free interleaver
+slot, and is read out to the bit loader. Each lane encodes one couple (two
+information bits) a cycle. With the 65 writes, 65 reads in order and 2,080
+permuted reads of the single-port block buffer, a lane takes 2,211 cycles a PB
+in steady state, which is 1.88 Gb/s a lane.
+
+Turbo encoder
+~~~~~~~~~~~~~
+
+Couple k (0 to 2079) of a PB is (A, B) = (PB bit 2k, PB bit 2k+1). Each
+constituent encoder is an 8-state duobinary recursive systematic encoder with
+state (s1, s2, s3). For an input couple (A, B):
+
+* feedback f = A ^ B ^ s1 ^ s3
+* parity y = f ^ s2 ^ s3
+* next state s1 = f, s2 = s1 ^ B, s3 = s2 ^ B
+
+The first encoder takes the couples in natural order. At step j the second
+encoder takes couple pi(j), where
+
+    pi(j) = (253 j + Q[j mod 4]) mod 2080, with Q = (0, 120, 1048, 512).
+
+pi is a bijection: 253 is odd, so pi(j) = j (mod 4), and within each residue
+class 1012 t mod 2080 takes 520 distinct values because gcd(253, 520) = 1.
+The reference model checks all 2,080 values.
+
+Termination is circular. Both encoders start at state 0 and end at state S
+after 2,080 steps. With zero input the state follows s1 = s1 ^ s3, s2 = s1,
+s3 = s2, a map G of period 7. Because 2,080 mod 7 = 1, the circulation state
+is Sc = (I + G)^-1 S. Encoding from Sc changes each parity bit y_k by the
+zero-input parity z_k = s1 ^ s2 of the state G^k Sc, which repeats with period
+7. The lane stores uncorrected parity and applies z_k when the interleaver
+reads it.
+
+Mother code and puncturing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mother codeword has 8,320 bits c_0 to c_8319. c_n is PB bit n for
+n < 4160. For n = 4160 + m, c_n is the corrected parity of encoder e + 1 at
+step k, where k = m div 2 and e = m mod 2.
+
+Puncturing keeps every systematic bit and the parity bits whose m mod 16 is
+in the rate's set. The sets keep 16, 5 and 2 of every 16 parity bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - Parity kept (m mod 16)
+     - Coded bits
+   * - 1/2
+     - all
+     - 8,320
+   * - 16/21
+     - 0, 3, 6, 9, 12
+     - 5,460
+   * - 16/18
+     - 0, 9
+     - 4,680
+
+Channel interleaver
+~~~~~~~~~~~~~~~~~~~
+
+The mother codeword is written row by row into the interleaver slot, row r
+(0 to 64) holding c_128r to c_128r+127, bit j of the row in column j. The slot
+is read out by column groups. For group g = 0 to 15, and within it row r = 0
+to 64, one read yields the bits of columns g, g+16, ..., g+112 in that order.
+Punctured bits are dropped. Because 4,160 is a multiple of 16, every parity bit
+of group g has m mod 16 = g, so a group whose parity is punctured is read only
+over rows 0 to 32. The coded PB is the sequence of bits so read.
+
+Adjacent mother bits stand in adjacent columns, so they leave about 65 reads
+apart, which is 520 coded bits at rate 1/2. At 10 bits a carrier that is
+about 52 carriers. The interleaver works within one PB, so two adjacent bits
+fall into different symbols only where the PB spans a symbol boundary.
+
+Bit loader
+----------
+
+Tone-map slots
+~~~~~~~~~~~~~~
+
+A tone map holds a 4-bit entry for each of the 1,024 carriers of one
+port-stream (entries 0 to 10 bits, 0 switching the carrier off). It arrives on
+``tm_*`` as 32 beats. Each of the 16 port-streams has two slots, slot 0 in the
+first tone-map SRAM and slot 1 in the second, at words 16ps to 16ps+15. Beats
+2w and 2w+1 form word w (low and high half).
+
+A load names its port-stream and interval in its first beat. It goes to the
+lowest-numbered invalid slot of that port-stream. While both slots are valid
+the load is held with ``tm_ready`` low, so the MAC should send a load only
+while ``tm_slot_free`` shows a free slot for that port-stream. A load that does
+not end with ``tm_last`` on beat 31 is discarded up to its ``tm_last``, leaves
+the slot invalid and raises ``tm_length``.
+
+When the last word is written, the loader reads the 16 words back and sums
+the entries. An entry above 10 counts as 0 and raises ``tm_entry``. The slot
+then becomes valid with the load's interval as its tag and the sum as its
+total. A valid slot of the same port-stream with the same tag is invalidated,
+so a newer map replaces an older one. The total is compared with the active
+capacity of that port-stream and interval, and a difference raises
+``tm_mismatch`` for that port-stream.
+
+``ivl_*`` gives each port's current interval. When a port's index changes,
+every slot of its two port-streams whose tag is the old index is invalidated.
+
+Frame loading
+~~~~~~~~~~~~~
+
+Each port has a queue of two descriptors. The loader fills a frame's symbols
+in order, and within a symbol stream 0 before stream 1. The bits of a
+stream-symbol are the total of the valid slot whose tag is that symbol's
+interval. When no such slot exists the loader waits for it and raises
+``frame_late``. A stream-symbol with a total of 0 carries nothing.
+
+The loader takes PBs in dispatch order. Each PB's coded bits continue the
+port's current frame where the previous PB of that frame ended. After the
+frame's last PB, or at once for a frame with no PB, the loader sends zero pad
+bits to the end of the frame's last symbol. A frame without PBs is started when
+the next PB in dispatch order belongs to a later frame of its port, or else
+when no PB is waiting, lowest port first. If the frame's symbols are full
+before its PBs are, the remaining coded bits are dropped and
+``frame_truncated`` is raised once for the frame, so every frame ends exactly
+at its last symbol. A truncated frame is finished when its last PB has been
+dropped.
+
+Bits leave in flits of up to 64 bits, bit 0 first. A flit never spans two
+stream-symbols or two PBs: it ends when it holds 64 bits, at the end of a
+stream-symbol, and at the end of a PB or of the pad. ``map_sym_start`` marks
+the first flit of a stream-symbol and ``map_sym_end`` the last.
+
+Credits
+~~~~~~~
+
+The loader keeps one credit count per port, 0 after a core reset. Each
+``map_credit[p]`` pulse adds one, and each flit of port p spends one. A flit is
+sent only against a credit, and the loader does no work for a port whose count
+is 0. It holds its other work while it waits, so
+the mapper must return credits for each port independently of the others. The
+mapper should have room for one full symbol of a port (320 flits at 10 bits on
+every carrier) plus the flits of one PB (131 at rate 1/2, plus one for each
+stream-symbol boundary that the PB crosses), so that a port waiting for
+credits holds the other ports for at most one symbol.
+
+Register bridge
+---------------
+
+The APB slave runs on ``pclk``. Each access is passed to ``clk`` by a
+four-phase handshake: the ``pclk`` side raises a request with the access held,
+the ``clk`` side performs it and raises an acknowledge with the read data held,
+the ``pclk`` side completes the APB transfer and drops the request, and the
+``clk`` side drops the acknowledge. Request and acknowledge each cross through
+a two-flop synchronizer. Reads and writes are performed in the ``clk`` domain.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``clk``
+     - 1.0 ns
+     - core
+   * - ``pclk``
+     - 10.0 ns
+     - asynchronous to ``clk``
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each reset
+is held for at least four ``pclk`` periods. It enters a reset synchronizer
+whose first two flops are cleared at once and released over two clock edges,
+and a third plain flop follows them, so the reset seen by the logic, the clock
+gates and the port outputs changes only on a clock edge, at assertion as well
+as release. All other flops have a synchronous reset or none. In
+``test_mode`` the reset ports drive the logic directly.
+
+A core reset alone clears every core register, both descriptor queues, the
+slots of the stager and the bit loader and the credit counts. The ready
+outputs (``seg_tready``, ``tm_ready``, ``req_ready``) fall at the edge where
+the synchronized reset asserts. From the next edge on, ``rsp_valid`` and
+``map_valid`` are low and ``map_init`` is high, until the reset is released. A beat on a
+port in the first cycle after reset is taken normally. The MAC must treat every
+frame in flight as lost. An APB access whose request has already been passed
+to ``clk`` when the core is reset completes on the ``pclk`` side with
+``PSLVERR``. An access that starts while the core is in reset waits with
+``apb_pready`` low until the reset ends, and is then performed. After the reset
+the ``clk`` side takes a new request only after it has seen the request low, so
+no access is performed twice. The shadow and status registers are cleared.
+
+An APB reset alone ends the APB access in flight. The core completes or
+ignores it without performing it twice, and keeps all its state.
+
+Clock gates, ASAP7 ICG cells behind ``clock_gate``, cover each idle lane, the
+active tables of each port and the tone-map write path. A gate is held open
+while its domain is in reset, and ``scan_en`` opens it in scan shift.
+
+Scan uses 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``pclk``. The
+first two flops of each reset synchronizer are left out. Mode ``func`` has
+``scan_en`` and ``test_mode`` at 0, and mode ``shift`` has both at 1 with both
+clocks at 10 ns.
