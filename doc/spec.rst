@@ -127,7 +127,9 @@ symbols (L, 1 to 255, 0 while the port is not set up), the number of intervals
 (n, 1 to 6), the last symbol of each interval (end[0] to end[5]) and, for each
 stream and interval, the bits per symbol (15 bits). Symbols of the half cycle
 are numbered 0 to L-1. Symbol s belongs to the first interval j with
-s <= end[j]. A symbol after end[n-1] belongs to interval n-1.
+s <= end[j]. A symbol after end[n-1] belongs to interval n-1. The ends must
+rise strictly, because the descriptor gives the bit loader only the interval of
+a frame's first symbol and the symbols at which the next interval begins.
 
 APB writes go to one shadow table in the register file. A write to ``COMMIT``
 copies the shadow table into the active table of the named port. The copy
