@@ -59,7 +59,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=power_up",
+      "+test=workload",
+      "+test=interleaved",
+      "+test=segments",
+      "+test=tone_maps",
+      "+test=tables",
+      "+test=requests",
+      "+test=reset_segment",
+      "+test=reset_apb_write",
+      "+test=reset_credits",
+      "+test=reset_apb"
     ]
   },
   "spec": "doc/spec.rst",

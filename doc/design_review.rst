@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets. A second reading of the plan found five
+more cases (rows 16 to 20). Each finding, its fix and the test or run that
+covers it are listed below. Test names are runs of the top-level testbench
+(``tb/README.rst``) unless stated otherwise.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At power-up a clock gate's enable is 0 or X, so gated state machines and pointers never see a clock edge during reset and start random.
+     - serious
+     - ``clock_gate`` forces its enable while the domain is in reset.
+     - four-state simulation (``scripts/check_x_after_reset.sh``); run ``test=power_up``
+   * - 2
+     - Tone-map slots carry no interval. A load in progress when the interval advances lands in the slot being read, and an index jump from 2 to 4 leaves interval 3's map in use for interval 4.
+     - serious
+     - Each load names its port-stream and interval. Each slot has a tag and a valid bit set by the last word, and the loader uses only a slot whose tag is the symbol's interval.
+     - run ``test=tone_maps``
+   * - 3
+     - After a core reset alone, a credit count reset to the full depth lets a second buffer's worth of flits into the mapper, and one reset to 0 loses the credits returned during reset.
+     - serious
+     - Counts start at 0 and ``map_init`` is high during core reset, so the mapper flushes and returns its full depth.
+     - run ``test=reset_core``
+   * - 4
+     - A ready with a synchronous reset takes a beat at the edge where reset begins, and the MAC's remaining beats form a new slot with a good CRC over wrong data.
+     - serious
+     - A slot completes only when ``seg_tlast`` comes with beat 31. Other segments are discarded up to ``seg_tlast`` and counted. Ready outputs carry the reset term.
+     - runs ``test=reset_core``, ``test=segments``
+   * - 5
+     - A short core reset clears the ``clk`` half of an APB handshake while the ``pclk`` half keeps its request, so the write is performed twice.
+     - serious
+     - Four-phase handshake. The ``pclk`` side drops its request and answers ``PSLVERR`` when it sees the core in reset, and the ``clk`` side waits for the request to fall after reset.
+     - run ``test=reset_core``
+   * - 6
+     - PBs dispatched on arrival can fill a lane with a port that has no frame while the loader waits for another, which deadlocks. The code rate is unknown before the request.
+     - serious
+     - PBs are dispatched only against a descriptor with its rate, and the loader takes them in dispatch order. ``seg_slot_free`` tells the MAC which ports can take a segment.
+     - runs ``test=multiport``, ``test=workload``
+   * - 7
+     - The installed SRAM models OR a write into the stored word and drive X with the chip enable low, so a reused slot reads the OR of two segments.
+     - serious
+     - Own models in which a write replaces the word, named in the sign-off configuration. Read data is used only in the cycle after a read.
+     - run ``test=workload`` (every SRAM word written at least twice)
+   * - 8
+     - A skid buffer accepts a second request while the loop serves the first, which is then answered after about 132 cycles.
+     - serious
+     - ``req_ready`` is high only while the unit is empty. Latency is 69 cycles from the accepting edge.
+     - run ``test=workload`` (``FIGURE request_latency_cycles``, back-to-back 64-symbol requests)
+   * - 9
+     - Capacities and tone maps are updated apart, so a map that drops from 10 to 8 bits leaves PBs without a place, and a loop can mix old and new capacities.
+     - serious
+     - Shadow table with a commit per port between requests. Loaded maps are summed and compared with the capacity, and every frame ends at its last symbol, truncated or padded, with a sticky error.
+     - run ``test=capacity_change``
+   * - 10
+     - At a width of 227 um the clock pin at the south centre lies inside the keep-out.
+     - serious
+     - ``clk`` and ``rst_n`` stand 30 um east of the keep-out.
+     - layout check (``scripts/check_layout.tcl``)
+   * - 11
+     - With the straps as pins along their length, the drop analysis sees only the rails and vias. Fed from the block's edges, 0.544 um straps drop about 4%.
+     - serious
+     - The drop analysis feeds M7 straps at their north and south ends and M6 straps at their east and west ends. Straps are sized from the first measured power.
+     - sign-off ``ir`` check with those feed points (not yet run)
+   * - 12
+     - Three 84 um interleavers make a 252 um column in a core about 204 um tall.
+     - serious
+     - ``LANES`` is 2.
+     - cell count of the first synthesis (``runs/``)
+   * - 13
+     - The mapper cannot tell ports or symbol ends apart on the link.
+     - minor
+     - Sideband fields for port, stream, symbol start and end, and the count of valid bits.
+     - every run (the testbench's mapper model checks the framing)
+   * - 14
+     - At full load adjacent coded bits land about 520 bits apart, inside one 20,480-bit port symbol.
+     - minor
+     - None. Interleaving across PBs would mix ports in a shared lane. The spread achieved is stated in the specification.
+     - model self-test (``make model-test``, spread figures)
+   * - 15
+     - At rate 1/2 a demand of 253 PBs is 2,104,960 bits, beyond the 21-bit fill.
+     - minor
+     - The demand in bits saturates at 2^21 - 1.
+     - run ``test=requests``
+   * - 16
+     - A PB for a frame that starts two intervals ahead is dispatched at once. Its map cannot load yet, and the loader, which takes PBs in order, stops every port until it can.
+     - serious
+     - A request whose start symbol is in neither the port's current nor its next interval is rejected with ``LATE``. A frame that runs into an interval whose map is still missing makes the loader wait and raises ``frame_late``. Other ports still wait behind it (listed as open).
+     - run ``test=requests`` (``LATE``); run ``test=tone_maps`` (frame before its map)
+   * - 17
+     - Credits reserved at dispatch cover neither the pad nor short flits, so the loader can stop in mid-symbol and hang every port.
+     - serious
+     - No reservation at dispatch. Every flit, pad included, is sent against a credit of its port, and the mapper's minimum depth per port is specified. A port without credits still holds the others for up to one symbol (listed as open).
+     - runs ``test=reset_core`` (every credit spent), ``test=workload``
+   * - 18
+     - A port with one interval keeps two maps with the same tag, neither is ever released, and a third load is held for ever with ``tm_ready`` low for every port.
+     - serious
+     - A completed load replaces a valid slot of the same port-stream and tag. ``tm_slot_free`` shows each port-stream's free slot.
+     - run ``test=tone_maps``
+   * - 19
+     - The reset synchronizer's output falls at any time in the cycle, so ready outputs and clock-gate enables change between edges.
+     - serious
+     - A third plain flop follows the synchronizer, so the reset used by logic, gates and ports changes only on a clock edge.
+     - run ``test=reset_core`` (outputs change only at clock edges)
+   * - 20
+     - When the loop stops early, the frame's last symbol and its pad are undefined, and the MAC is not told how long the frame is.
+     - serious
+     - The frame ends at the symbol where the loop stops. The symbol count is in the descriptor and the response.
+     - run ``test=requests`` (64 symbols, demand 1, rate 1/2: 1 symbol, pad 12,160)

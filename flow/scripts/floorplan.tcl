@@ -1,0 +1,235 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/common.tcl
+
+set block [ord::get_db_block]
+
+# size from the netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+  } else {
+    set cell_area [expr {$cell_area + [master_area $master]}]
+  }
+}
+set utilization 0.47
+set aspect 1.2
+
+# The core stands four rows (1.08 um) inside the die. That is room for the pin
+# wires to reach their tracks ahead of the row ends, and it keeps the first M7
+# VDD strap, centred at 2.16 um, wholly over the core.
+set margin 1.08
+set needed [expr {($cell_area + $macro_area) / $utilization}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core needed %.1f um2" $cell_area $macro_area $needed]
+
+# The die height steps by 1.35 um and the width by 1.62 um, so the outline is
+# exactly 1.2:1 and both core sides stay whole numbers of sites and rows.
+set height_step 1.35
+set best_error 1.0
+for {set steps 60} {$steps < 400} {incr steps} {
+  set die_height [expr {$steps * $height_step}]
+  set die_width [expr {$aspect * $die_height}]
+  set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+  set error [expr {abs(($cell_area + $macro_area) / $core_area - $utilization)}]
+  if {$error < $best_error} {
+    set best_error $error
+    set best_steps $steps
+  }
+}
+set die_height [expr {$best_steps * $height_step}]
+set die_width [expr {$aspect * $die_height}]
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$die_width - $margin}]
+set core_y1 [expr {$die_height - $margin}]
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, starting utilization %.2f%%" \
+  $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+  -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# keep-out for the chip's process and temperature monitor
+set keepout_x0 [expr {0.4 * $die_width}]
+set keepout_x1 [expr {$keepout_x0 + 24.0}]
+set keepout_y1 24.0
+odb::dbBlockage_create $block [um $keepout_x0] 0 [um $keepout_x1] [um $keepout_y1]
+foreach layer [layers_up_to M7] {
+  odb::dbObstruction_create $block $layer [um $keepout_x0] 0 [um $keepout_x1] [um $keepout_y1]
+}
+
+# rows are cut around the keep-out, so no rail or tap is drawn inside it
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [um $keepout_y1]} {
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set origin_y [$box yMin]
+    set orient [$row getOrient]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {([um $keepout_x0] - $row_x0) / $site_width}]
+    set east_x0 [expr {$row_x0 + int(ceil(double([um $keepout_x1] - $row_x0) / $site_width)) * $site_width}]
+    set east_sites [expr {($row_x1 - $east_x0) / $site_width}]
+    odb::dbRow_create $block ${name}_west $site $row_x0 $origin_y $orient HORIZONTAL $west_sites $site_width
+    odb::dbRow_create $block ${name}_east $site $east_x0 $origin_y $orient HORIZONTAL $east_sites $site_width
+  }
+}
+
+# macros
+set stager [find_macros fakeram_256x128 *u_stager*]
+set tone_map [find_macros fakeram7_256x256 *u_loader*]
+set buffers [lsort -command compare_lanes [find_macros fakeram_256x64 *u_lane*]]
+set interleavers [lsort -command compare_lanes [find_macros fakeram_256x128 *u_lane*]]
+foreach group {stager tone_map buffers interleavers} {
+  if {[llength [set $group]] != 2} {
+    error "floorplan: found [llength [set $group]] $group SRAMs, expected 2"
+  }
+}
+
+set sram_height 84.0
+set sram_width 16.72
+set wide_width 33.25
+set buffer_height 42.0
+set halo 2.16
+
+# place_macro puts the pins on M4 tracks, rounding to the nearest, which can
+# move a macro meant to touch the core edge just outside it. Such a macro is
+# moved one track further in.
+proc put {inst x y orient} {
+  global core_y0 core_y1
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] origin_x origin_y
+  if {[to_um [[$inst getBBox] yMax]] > $core_y1} {
+    $inst setLocation $origin_x [expr {$origin_y - [um 0.048]}]
+  } elseif {[to_um [[$inst getBBox] yMin]] < $core_y0} {
+    $inst setLocation $origin_x [expr {$origin_y + [um 0.048]}]
+  }
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "floorplan: %-40s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] $orient \
+    [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+}
+
+# Every SRAM has its pins on the west side in R0, so R0 faces west and MY faces
+# east. The stager pair faces its own logic in the channel between them.
+set stager_channel [expr {0.13 * $die_width}]
+set stager_x0 [expr {0.13 * $die_width}]
+set stager_x1 [expr {$stager_x0 + $sram_width + $stager_channel}]
+put [lindex $stager 0] $stager_x0 [expr {$core_y1 - $sram_height}] MY
+put [lindex $stager 1] $stager_x1 [expr {$core_y1 - $sram_height}] R0
+
+# Block buffers stand east of the stager column and face their encoders. The
+# lane 1 buffer sits above the keep-out, clear of its south pins.
+set buffer_x [expr {$stager_x1 + $sram_width + $halo}]
+set core_height [expr {$core_y1 - $core_y0}]
+put [lindex $buffers 0] $buffer_x [expr {$core_y0 + 0.7 * $core_height - $buffer_height / 2}] MY
+put [lindex $buffers 1] $buffer_x [expr {max($core_y0 + 0.3 * $core_height - $buffer_height / 2, $keepout_y1 + 10.0)}] MY
+
+# Interleaver column. The pair is pushed to the top, which leaves the rest of
+# the height as a channel under it where the clock enters.
+set column_x [expr {0.6 * $die_width}]
+set column_raise [expr {min(16.2, $core_height - 2 * $sram_height - 2 * $halo)}]
+if {$column_raise < 3 * $halo} {
+  set column_raise 0.0
+}
+put [lindex $interleavers 0] $column_x [expr {$core_y1 - $sram_height}] R0
+put [lindex $interleavers 1] $column_x [expr {$core_y0 + $column_raise}] R0
+
+# Tone-map SRAMs against the east edge, the mapper pins between them.
+set tone_map_x [expr {$core_x1 - $wide_width}]
+put [lindex $tone_map 0] $tone_map_x [expr {$core_y1 - $sram_height}] R0
+put [lindex $tone_map 1] $tone_map_x $core_y0 R0
+
+# Soft blockages fill the narrow gaps between a macro and its neighbour or the
+# keep-out, so global placement leaves them to buffers. Gaps that open onto the
+# core edge stay free for the port flops.
+set obstacles [list [list $keepout_x0 0.0 $keepout_x1 $keepout_y1]]
+set macros [concat $stager $buffers $interleavers $tone_map]
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend obstacles [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+}
+set narrow 20.0
+foreach box $obstacles {
+  lassign $box x0 y0 x1 y1
+  set east $core_x1
+  set north $core_y1
+  foreach other $obstacles {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$oy0 < $y1 && $oy1 > $y0 && $ox0 >= $x1} {
+      set east [expr {min($east, $ox0)}]
+    }
+    if {$ox0 < $x1 && $ox1 > $x0 && $oy0 >= $y1} {
+      set north [expr {min($north, $oy0)}]
+    }
+  }
+  set open_x [expr {$x0 < $core_x0 + 0.1 || $x1 > $core_x1 - 0.1}]
+  set open_y [expr {$y0 < $core_y0 + 0.1 || $y1 > $core_y1 - 0.1}]
+  if {$east > $x1 && $east - $x1 < $narrow && $east < $core_x1 && !$open_y} {
+    set blockage [odb::dbBlockage_create $block [um $x1] [um $y0] [um $east] [um $y1]]
+    $blockage setSoft
+  }
+  if {$north > $y1 && $north - $y1 < $narrow && $north < $core_y1 && !$open_x} {
+    set blockage [odb::dbBlockage_create $block [um $x0] [um $y1] [um $x1] [um $north]]
+    $blockage setSoft
+  }
+}
+
+# taps, with rows cut around the macro halos
+set ::env(MACRO_ROWS_HALO_X) $halo
+set ::env(MACRO_ROWS_HALO_Y) $halo
+if {![info exists ::env(TAP_CELL_NAME)]} {
+  set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_L
+}
+source $::env(PLATFORM_DIR)/openRoad/tapcell.tcl
+
+# pins
+set stager_box [[lindex $stager 0] getBBox]
+set seg_x0 [to_um [$stager_box xMin]]
+set seg_x1 [to_um [[[lindex $stager 1] getBBox] xMax]]
+set loader_x0 [to_um [[[lindex $interleavers 0] getBBox] xMax]]
+set loader_x1 $tone_map_x
+set map_y0 [to_um [[[lindex $tone_map 1] getBBox] yMax]]
+set map_y1 [to_um [[[lindex $tone_map 0] getBBox] yMin]]
+
+# Mapper pins alternate between M4 and M6 at 0.192 um. Where the gap between
+# the tone maps is shorter than they need, their span grows about its centre.
+set pin_spacing 0.192
+set map_span [expr {[llength [find_ports map_*]] * $pin_spacing / 2 + 1.0}]
+if {$map_y1 - $map_y0 < $map_span} {
+  set map_centre [expr {($map_y0 + $map_y1) / 2}]
+  set map_y0 [expr {$map_centre - $map_span / 2}]
+  set map_y1 [expr {$map_centre + $map_span / 2}]
+}
+set clock_x [expr {$keepout_x1 + 30.0}]
+
+set_io_pin_constraint -pin_names [find_ports {seg_*}] -region [format "top:%.3f-%.3f" $seg_x0 $seg_x1]
+set_io_pin_constraint -pin_names [find_ports {tm_*}] -region [format "top:%.3f-%.3f" $loader_x0 $loader_x1]
+set_io_pin_constraint -pin_names [find_ports {map_*}] -region [format "right:%.3f-%.3f" $map_y0 $map_y1]
+set_io_pin_constraint -pin_names [find_ports {req_* rsp_* apb_* pclk presetn}] -region "left:*"
+set_io_pin_constraint -pin_names [find_ports {ivl_*}] \
+  -region [format "bottom:%.3f-%.3f" [expr {$clock_x + 5.0}] $tone_map_x]
+set_io_pin_constraint -pin_names [find_ports {scan_en test_mode scan_in* scan_out*}] \
+  -region [format "bottom:%.3f-%.3f" [expr {$core_x0 + 5.0}] [expr {$keepout_x0 - 5.0}]]
+
+# The clock and core reset stand 30 um east of the keep-out, on M5 tracks.
+set track_pitch 0.048
+set track_offset 0.012
+set pin_x [expr {$track_offset + round(($clock_x - $track_offset) / $track_pitch) * $track_pitch}]
+place_pin -pin_name clk -layer M5 -location [list $pin_x 0.1] -pin_size {0.024 0.2}
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$pin_x + 1.92}] 0.1] -pin_size {0.024 0.2}
+
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance $pin_spacing \
+  -exclude [format "bottom:%.3f-%.3f" $keepout_x0 $keepout_x1]
+
+write_db $::env(OUTPUT_DB)

@@ -1,0 +1,85 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/common.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [to_um [$core xMin]]
+set core_y0 [to_um [$core yMin]]
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# An M7 strap is three 0.544 um fingers, because the deck allows no M6 or M7
+# shape wider than 0.64 um. pdngen drops a finger closer than about 0.25 um to
+# the next, so they stand 0.8 um apart.
+set strap_pitch 10.8
+set first_vdd 2.16
+set pair_offset 5.4
+set m7_width 0.544
+set m7_finger_pitch 0.8
+
+# M6 runs along the rails and would cut every rail under it off its via
+# stacks. Each M6 strap is therefore five 0.288 um fingers, one on every
+# second rail of its own net (VDD rails lie at 0.27 + 0.54k um), which leaves
+# room for the other net's stacks.
+set m6_width 0.288
+set m6_finger_pitch 1.08
+set m6_first_vdd 2.43
+set m6_pair_offset 5.13
+
+# rails and M7 straps
+define_pdn_grid -name core -voltage_domains CORE -pins {M7} -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+foreach finger {-1 0 1} {
+  set centre [expr {$first_vdd + $finger * $m7_finger_pitch}]
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$pair_offset - $m7_width}] \
+    -pitch $strap_pitch -offset [expr {fmod($centre - $core_x0 + $strap_pitch, $strap_pitch)}] \
+    -starts_with POWER -extend_to_boundary
+}
+
+# Rails take a short stack up to M7, so M2 to M5 under the straps stay free
+# for signals.
+add_pdn_connect -grid core -layers {M1 M7} -max_columns 2
+
+# The M6 mesh is a grid of its own. In the rail grid pdngen would take M6 for
+# the layer that every rail must cross and fail on channels.
+define_pdn_grid -name mesh -voltage_domains CORE -pins {M6} -starts_with POWER
+foreach finger {-2 -1 0 1 2} {
+  set centre [expr {$m6_first_vdd + $finger * $m6_finger_pitch}]
+  add_pdn_stripe -grid mesh -layer M6 -width $m6_width -spacing [expr {$m6_pair_offset - $m6_width}] \
+    -pitch $strap_pitch -offset [expr {fmod($centre - $core_y0 + $strap_pitch, $strap_pitch)}] \
+    -starts_with POWER -extend_to_boundary
+}
+
+# V6 cuts need 45 nm of space, which the default array breaks.
+add_pdn_connect -grid mesh -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# SRAM supply pins are M4 bars, reached from the M7 straps over the macro.
+define_pdn_grid -name sram -macro -cells $::env(MACRO_NAMES) -halo {2.16 2.16 2.16 2.16} \
+  -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M7} -max_columns 4
+
+pdngen
+
+# every supply must reach the straps
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach pin {VDD VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      puts "pdn: [$inst getName] has no $pin net"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "pdn: $unconnected supply pins are not connected"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $::env(REPORTS_DIR)/grid_$net.rpt
+}
+
+write_db $::env(OUTPUT_DB)
