@@ -62,6 +62,7 @@
       "+test=power_up",
       "+test=workload",
       "+test=interleaved",
+      "+test=interleaved +seed=2",
       "+test=segments",
       "+test=tone_maps",
       "+test=tables",

@@ -62,7 +62,7 @@ module register_bridge
   logic [9:0]  bus_address;
   logic [14:0] bus_wdata;
   logic        request;
-  logic        setup_pending;
+  logic        served;
   logic        setup;
   logic        start;
   logic        acknowledge;
@@ -83,9 +83,11 @@ module register_bridge
     .q   (core_running)
   );
 
+  // An access is started from its setup phase or, when that phase fell in
+  // reset, from its access phase, so an access right after reset is served.
+  // An access that begins while the core is in reset waits for it to end.
   assign setup = bus_select & ~bus_enable;
-  // an access that begins while the core is in reset waits for it to end
-  assign start = ~request & ~acknowledge_seen & core_running & bus_select & (setup | setup_pending);
+  assign start = ~request & ~acknowledge_seen & core_running & bus_select & (setup | ~served);
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
@@ -108,17 +110,17 @@ module register_bridge
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       request <= 1'b0;
-      setup_pending <= 1'b0;
+      served <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
-      if (start) begin
-        setup_pending <= 1'b0;
-      end else if (setup) begin
-        setup_pending <= 1'b1;
+      if (apb_pready) begin
+        served <= 1'b1;
+      end else if (setup | ~bus_select) begin
+        served <= 1'b0;
       end
 
       // a core reset drops the request, and the access ends with an error
