@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something. Times
+are in ns at the slow corner (SS, 0.63 V, 100 C), with 5% derates and 30 ps of
+setup uncertainty. A record of each run is in the file named in the first
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``synth-1.rst``
+     - ``ee03cae``
+     - synthesis, 50,328 cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18,926 (cells and SRAMs)
+   * - ``place-1.rst``
+     - ``ee03cae``
+     - placement, 53,861 instances, 48.70%
+     - +0.021
+     - 0
+     - not run
+     - not run
+     - not run
+     - core 40,769
