@@ -160,6 +160,24 @@ module frame_builder_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // outputs change only at their clock's edge, also when a reset falls in mid-cycle
+  realtime last_clk_edge = 0.0;
+  realtime last_pclk_edge = 0.0;
+
+  always @(posedge clk)
+    last_clk_edge = $realtime;
+
+  always @(posedge pclk)
+    last_pclk_edge = $realtime;
+
+  always @(seg_tready or tm_ready or req_ready or rsp_valid or map_valid or map_init or seg_slot_free or tm_slot_free)
+    if ($realtime > 1.0 && $realtime != last_clk_edge)
+      fail($sformatf("a clk output changed %0.3f ns after the clock edge", $realtime - last_clk_edge));
+
+  always @(apb_pready or apb_pslverr)
+    if ($realtime > 1.0 && $realtime != last_pclk_edge)
+      fail($sformatf("an APB output changed %0.3f ns after the pclk edge", $realtime - last_pclk_edge));
+
   function automatic string now();
     return $sformatf("[%0.1f ns, cycle %0d]", $realtime, cycle);
   endfunction
