@@ -34,22 +34,22 @@ Findings
      - After a core reset alone, a credit count reset to the full depth lets a second buffer's worth of flits into the mapper, and one reset to 0 loses the credits returned during reset.
      - serious
      - Counts start at 0 and ``map_init`` is high during core reset, so the mapper flushes and returns its full depth.
-     - run ``test=reset_core``
+     - run ``test=reset_credits``
    * - 4
      - A ready with a synchronous reset takes a beat at the edge where reset begins, and the MAC's remaining beats form a new slot with a good CRC over wrong data.
      - serious
      - A slot completes only when ``seg_tlast`` comes with beat 31. Other segments are discarded up to ``seg_tlast`` and counted. Ready outputs carry the reset term.
-     - runs ``test=reset_core``, ``test=segments``
+     - runs ``test=reset_segment``, ``test=segments``
    * - 5
      - A short core reset clears the ``clk`` half of an APB handshake while the ``pclk`` half keeps its request, so the write is performed twice.
      - serious
      - Four-phase handshake. The ``pclk`` side drops its request and answers ``PSLVERR`` when it sees the core in reset, and the ``clk`` side waits for the request to fall after reset.
-     - run ``test=reset_core``
+     - run ``test=reset_apb_write``
    * - 6
      - PBs dispatched on arrival can fill a lane with a port that has no frame while the loader waits for another, which deadlocks. The code rate is unknown before the request.
      - serious
      - PBs are dispatched only against a descriptor with its rate, and the loader takes them in dispatch order. ``seg_slot_free`` tells the MAC which ports can take a segment.
-     - runs ``test=multiport``, ``test=workload``
+     - runs ``test=interleaved``, ``test=workload``
    * - 7
      - The installed SRAM models OR a write into the stored word and drive X with the chip enable low, so a reused slot reads the OR of two segments.
      - serious
@@ -64,7 +64,7 @@ Findings
      - Capacities and tone maps are updated apart, so a map that drops from 10 to 8 bits leaves PBs without a place, and a loop can mix old and new capacities.
      - serious
      - Shadow table with a commit per port between requests. Loaded maps are summed and compared with the capacity, and every frame ends at its last symbol, truncated or padded, with a sticky error.
-     - run ``test=capacity_change``
+     - run ``test=tables``
    * - 10
      - At a width of 227 um the clock pin at the south centre lies inside the keep-out.
      - serious
@@ -104,7 +104,7 @@ Findings
      - Credits reserved at dispatch cover neither the pad nor short flits, so the loader can stop in mid-symbol and hang every port.
      - serious
      - No reservation at dispatch. Every flit, pad included, is sent against a credit of its port, and the mapper's minimum depth per port is specified. A port without credits still holds the others for up to one symbol (listed as open).
-     - runs ``test=reset_core`` (every credit spent), ``test=workload``
+     - runs ``test=reset_credits`` (every credit spent), ``test=workload``
    * - 18
      - A port with one interval keeps two maps with the same tag, neither is ever released, and a third load is held for ever with ``tm_ready`` low for every port.
      - serious
@@ -114,7 +114,7 @@ Findings
      - The reset synchronizer's output falls at any time in the cycle, so ready outputs and clock-gate enables change between edges.
      - serious
      - A third plain flop follows the synchronizer, so the reset used by logic, gates and ports changes only on a clock edge.
-     - run ``test=reset_core`` (outputs change only at clock edges)
+     - run ``test=reset_segment`` (outputs change only at clock edges, a check of every run)
    * - 20
      - When the loop stops early, the frame's last symbol and its pad are undefined, and the MAC is not told how long the frame is.
      - serious
