@@ -386,3 +386,120 @@ Scan uses 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``pclk``. The
 first two flops of each reset synchronizer are left out. Mode ``func`` has
 ``scan_en`` and ``test_mode`` at 0, and mode ``shift`` has both at 1 with both
 clocks at 10 ns.
+
+Floorplan
+---------
+
+The outline is 1.2:1, and the core is sized so that the cells and SRAMs of the
+first synthesis fill 47% of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - standard cells at synthesis
+     - 50,320 cells
+     - 6,545 um2
+   * - SRAMs
+     - 4 x 16.72 x 84.0 + 2 x 16.72 x 42.0 + 2 x 33.25 x 84.0
+     - 12,608 um2
+   * - core area
+     - (6,545 + 12,608) / 0.47
+     - 40,752 um2
+   * - core
+     - width sqrt(1.2 x area), snapped to rows and tracks
+     - 221.40 x 184.14 um
+   * - die
+     - core plus four rows (1.08 um) on every side
+     - 223.56 x 186.30 um
+   * - keep-out
+     - 24 x 24 um, west side at 0.4 x 223.56
+     - x 89.42 to 113.42 um, y 0 to 24 um
+   * - ``clk`` and ``rst_n`` pins
+     - 30 um east of the keep-out
+     - x 143.4 um, south edge
+
+The four-row margin leaves room for the pin wires and keeps the first M7 VDD
+strap (2.16 um) over the core. Data flows from west to east. The capacity unit
+and the register bridge sit on the west edge behind the request, response and
+APB pins. The stager SRAMs stand on the north edge in the west half, below the
+segment pins. The two block buffers sit in the middle beside their lanes. The
+interleaver SRAMs form a column at 60% of the width, pins facing west. Their
+84 um each leave 16 um of the core's height, and the lower one stands about
+12 um up so that the clock can enter below it. The tone-map SRAMs stand against
+the east edge, pins facing west, with the mapper pins in the 16 um between
+them. Every SRAM keeps its pins on one vertical side, so SRAMs are placed N or
+FN and never rotated. Channels in front of SRAM pins are at least 10 um wide,
+and soft blockages keep logic out of narrow channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Length used
+   * - north
+     - ``seg_*`` (166), ``tm_*`` (154)
+     - 320
+     - M5
+     - 61 um at 0.192 um
+   * - east
+     - ``map_*``
+     - 87
+     - M4 and M6
+     - 8.4 um
+   * - west
+     - ``req_*``, ``rsp_*``, ``apb_*``, ``pclk``, ``presetn``
+     - 215
+     - M4 and M6
+     - 20.6 um
+   * - south
+     - ``ivl_*`` (32), scan and ``test_mode`` (34) west of the keep-out, ``clk``, ``rst_n``
+     - 68
+     - M5
+     -
+
+Power grid
+----------
+
+The rows carry M1 rails. M7 straps run north to south in the chip's pattern:
+one VDD and VSS pair every 10.8 um, the VDD centre line of pair k at
+x = 2.16 + 10.8k um and its VSS centre line 5.4 um further east. M6 straps run
+east to west, one pair every 10.8 um. Straps stop at the keep-out. The SRAMs'
+M4 supply pins are reached from M7 through via stacks.
+
+The technology allows no M6 or M7 shape wider than 0.64 um, so a strap is a
+group of fingers: three 0.544 um fingers 0.8 um apart on M7 (1.63 um of metal),
+and five 0.288 um fingers on M6, each on a rail of its own net. This is the
+1.6 um of metal a strap that the drop estimate below needs. The straps take
+about 40% of the M7 tracks and 33% of the M6 tracks.
+
+The chip feeds the block only where its straps cross the block's edges, so the
+drop analysis feeds each M7 strap at its north and south ends and each M6
+strap at its east and west ends, and the whole 2.5% per rail is the block's
+own. The power estimate is 26 mW for the SRAMs (5 mW for each 256x256, 3 mW
+for each 256x128 and 2 mW for each 256x64) plus the logic's measured power.
+
+Clocking
+--------
+
+``clk`` enters on the south edge 30 um east of the keep-out, so the tree is
+rooted near the middle of the block and clear of the keep-out. The SRAM clock
+pins are taken off the macro tree and balanced with the register tree. Clock
+buffers are LVT. ``pclk`` enters on the west edge and clocks the APB half of
+the register bridge (about 70 flops). The eleven clock gates (one per lane,
+one per port's active table and one on the tone-map write path) are ASAP7 ICG
+cells.
+
+Scan
+----
+
+The 9,052 scan flops form 16 chains stitched by location after global
+placement: chains 0 to 14 on ``clk`` with 599 or 600 flops each, and chain 15
+on ``pclk`` with the 62 flops of that domain. A chain is about 600 shift cycles
+long, which is 6 us at the 10 ns shift period. The first two flops of each reset
+synchronizer are not scanned, and no chain ends on a synchronizer's first flop.
