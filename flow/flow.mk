@@ -51,12 +51,12 @@ STAGE_ENV := \
 HASH := $(REPO_ROOT)/flow/hash_inputs.sh
 RUN_STAGE := $(STAGE_ENV) $(REPO_ROOT)/flow/run_stage.sh
 CONSTRAINT_FILES := $(wildcard $(REPO_ROOT)/constraints/*.sdc $(REPO_ROOT)/constraints/*.tcl)
-STAGE_NAMES := floorplan scan_swap pdn place scan_stitch
+STAGE_NAMES := floorplan scan_swap pdn place scan_stitch cts route eco finish views
 STAGE_HELPERS := $(filter-out $(foreach name,$(STAGE_NAMES),$(REPO_ROOT)/flow/scripts/$(name).tcl),$(wildcard $(REPO_ROOT)/flow/scripts/*.tcl))
 STAGE_INPUTS := $(PLATFORM_MANIFEST) $(FLOW_SDC) $(CONSTRAINT_FILES) $(STAGE_HELPERS) $(REPO_ROOT)/flow/run_stage.sh
 STAGE_SETTINGS := $(ASAP7_USE_VT) $(FLOW_HOME)
 
-.PHONY: FORCE platform synth floorplan place cells clean-flow
+.PHONY: FORCE platform synth floorplan place cts route final views cells clean-flow
 FORCE:
 
 # platform
@@ -104,13 +104,14 @@ cells: $(FLOW_RESULTS)/1_synth.odb
 	@$(REPO_ROOT)/flow/cell_count.sh $(FLOW_RESULTS)/reports/synth_stat.txt
 
 # openroad stages
-# stage name, input database, output database, check to run on the output
+# stage name, input database, output database, check to run on the output,
+# and optionally the script when it is not named after the stage, and settings
 define stage
 $(HASH_DIR)/$(1).sha: $(FLOW_RESULTS)/$(2) FORCE
-	@$(HASH) $$@ $(FLOW_RESULTS)/$(2) $(REPO_ROOT)/flow/scripts/$(1).tcl $(STAGE_INPUTS) -- $(STAGE_SETTINGS)
+	@$(HASH) $$@ $(FLOW_RESULTS)/$(2) $(REPO_ROOT)/flow/scripts/$(or $(5),$(1)).tcl $(STAGE_INPUTS) -- $(STAGE_SETTINGS) $(6)
 
 $(FLOW_RESULTS)/$(3): $(HASH_DIR)/$(1).sha
-	@$(RUN_STAGE) $(1) $(REPO_ROOT)/flow/scripts/$(1).tcl $(FLOW_RESULTS)/$(2) $$@ $(4)
+	@$(6) $(RUN_STAGE) $(1) $(REPO_ROOT)/flow/scripts/$(or $(5),$(1)).tcl $(FLOW_RESULTS)/$(2) $$@ $(4)
 endef
 
 $(eval $(call stage,floorplan,1_synth.odb,2_1_floorplan.odb,floorplan))
@@ -119,8 +120,42 @@ $(eval $(call stage,pdn,2_2_scan_swap.odb,2_3_pdn.odb,pdn))
 $(eval $(call stage,place,2_3_pdn.odb,3_1_place.odb,))
 $(eval $(call stage,scan_stitch,3_1_place.odb,3_2_scan_stitch.odb,place))
 
+$(eval $(call stage,cts,3_2_scan_stitch.odb,4_cts.odb,place))
+$(eval $(call stage,grt,4_cts.odb,5_1_grt.odb,,route,ROUTE_STEP=global))
+$(eval $(call stage,route,5_1_grt.odb,5_2_route.odb,,route,ROUTE_STEP=detailed))
+$(eval $(call stage,eco,5_2_route.odb,5_3_eco.odb,))
+$(eval $(call stage,finish,5_3_eco.odb,6_final.odb,place))
+
+# stream
+# The GDS is streamed from the DEF that the finish stage writes beside the database.
+PYTHON_EXE ?= python3
+GDS_FILES := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(HASH_DIR)/gds.sha: $(FLOW_RESULTS)/6_final.odb FORCE
+	@$(HASH) $@ $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(REPO_ROOT)/flow/scripts/gds.py $(PLATFORM_MANIFEST)
+
+$(FLOW_RESULTS)/6_final.gds: $(HASH_DIR)/gds.sha
+	@rm -f $@
+	@$(STAGE_ENV) $(PYTHON_EXE) $(REPO_ROOT)/flow/scripts/gds.py --design frame_builder \
+	  --def $(FLOW_RESULTS)/6_final.def --cells $(GDS_FILES) --black-boxes $(MACRO_NAMES) \
+	  --output $@ > $(FLOW_RESULTS)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW_RESULTS)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(FLOW_RESULTS)/logs/gds.log
+
+# hand-off views
+# The first session writes the abstract, netlist, constraints and parasitics,
+# and each timing model has a session of its own.
+$(eval $(call stage,views,6_final.odb,views/frame_builder.spef,,views,VIEW_CORNER=all))
+$(eval $(call stage,views_slow,6_final.odb,views/frame_builder_slow.lib,,views,VIEW_CORNER=slow))
+$(eval $(call stage,views_fast,6_final.odb,views/frame_builder_fast.lib,,views,VIEW_CORNER=fast))
+$(FLOW_RESULTS)/views/frame_builder_slow.lib $(FLOW_RESULTS)/views/frame_builder_fast.lib: \
+  $(FLOW_RESULTS)/views/frame_builder.spef
+
 floorplan: $(FLOW_RESULTS)/2_3_pdn.odb
 place: $(FLOW_RESULTS)/3_2_scan_stitch.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_2_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
+views: $(FLOW_RESULTS)/views/frame_builder_slow.lib $(FLOW_RESULTS)/views/frame_builder_fast.lib
 
 clean-flow:
 	rm -rf $(FLOW_RESULTS)
