@@ -475,7 +475,7 @@ M4 supply pins are reached from M7 through via stacks.
 The technology allows no M6 or M7 shape wider than 0.64 um, so a strap is a
 group of fingers: three 0.544 um fingers 0.8 um apart on M7 (1.63 um of metal),
 and five 0.288 um fingers on M6, each on a rail of its own net. This gives
-each strap about the 1.6 um of metal that the plan's drop estimate needs. The straps take
+each strap about the 1.6 um of metal that keeps the drop near 2%. The straps take
 about 40% of the M7 tracks and 33% of the M6 tracks.
 
 The chip feeds the block only where its straps cross the block's edges, so the
