@@ -1,0 +1,67 @@
+CHECKS_DIR := $(REPO_ROOT)/build/checks
+CHECKS_FLOW_DIR := $(REPO_ROOT)/build/flow
+CHECKS_DB ?=
+CHECKS_CHAINS ?= $(CHECKS_FLOW_DIR)/reports/chains.txt
+CHECKS_GDS ?= $(CHECKS_FLOW_DIR)/6_final.gds
+PYTHON_EXE ?= /opt/eda/bin/python3
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_ENV := FLOW_HOME=$(FLOW_HOME)
+
+# the routed database once it exists, else the placed one
+checks_db = $(or $(CHECKS_DB),$$(if [ -f $(CHECKS_FLOW_DIR)/6_final.odb ]; then echo $(CHECKS_FLOW_DIR)/6_final.odb; \
+  else echo $(CHECKS_FLOW_DIR)/3_2_scan_stitch.odb; fi))
+
+.PHONY: own-checks check-scan check-x check-gds check-slvt check-cases
+
+# all four run, whatever fails first
+own-checks:
+	@failed=""; \
+	for check in check-scan check-x check-gds check-slvt; do \
+	  $(MAKE) --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST))) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	echo "own-checks: pass"
+
+check-scan:
+	$(CHECKS_ENV) SCAN_WORK=$(CHECKS_DIR)/scan $(REPO_ROOT)/scripts/scan_shift_sim.sh $(checks_db) $(CHECKS_CHAINS)
+
+check-x:
+	XCHECK_WORK=$(CHECKS_DIR)/xcheck $(REPO_ROOT)/scripts/check_x_after_reset.sh
+
+check-gds:
+	$(CHECKS_ENV) $(PYTHON_EXE) $(REPO_ROOT)/scripts/check_gds_layers.py $(CHECKS_GDS)
+
+check-slvt:
+	SLVT_DB=$(checks_db) openroad -exit -no_init $(REPO_ROOT)/scripts/check_slvt_share.tcl
+
+# each script on its bad input, which must fail for the reason given
+CASES_DIR := $(CHECKS_DIR)/cases
+CASE_NETLIST := $(CASES_DIR)/3_2_scan_stitch.v
+CASES_SOURCE_DB ?= $(CHECKS_FLOW_DIR)/3_2_scan_stitch.odb
+
+define expect_failure
+if $(2) > $(CASES_DIR)/$(1).log 2>&1; then \
+  echo "check-cases: $(1) passed, but must fail"; exit 1; \
+elif grep -q '$(3)' $(CASES_DIR)/$(1).log; then \
+  echo "check-cases: $(1) fails as it must:"; grep 'FAIL' $(CASES_DIR)/$(1).log | sed 's/^/  /'; \
+else \
+  echo "check-cases: $(1) failed without '$(3)', see $(CASES_DIR)/$(1).log"; exit 1; \
+fi
+endef
+
+check-cases:
+	@mkdir -p $(CASES_DIR)
+	@echo "read_db {$(CASES_SOURCE_DB)}; write_verilog {$(CASE_NETLIST)}" > $(CASES_DIR)/write_netlist.tcl
+	@openroad -exit -no_init $(CASES_DIR)/write_netlist.tcl > $(CASES_DIR)/write_netlist.log 2>&1 \
+	  || { echo "check-cases: no netlist from $(CASES_SOURCE_DB), see $(CASES_DIR)/write_netlist.log"; exit 1; }
+	@$(REPO_ROOT)/tests/cases/scan_broken_chain.sh $(CASE_NETLIST) $(CASES_DIR)/scan_broken.v
+	@$(call expect_failure,scan_broken,$(CHECKS_ENV) SCAN_WORK=$(CASES_DIR)/scan $(REPO_ROOT)/scripts/scan_shift_sim.sh $(CASES_DIR)/scan_broken.v $(CHECKS_CHAINS),FAIL chain 3: [0-9]* of [0-9]* bits wrong)
+	@$(REPO_ROOT)/tests/cases/x_reset_removed.sh $(CASES_DIR)/capacity_unit.sv
+	@$(call expect_failure,x_reset_removed,XCHECK_WORK=$(CASES_DIR)/xcheck $(REPO_ROOT)/scripts/check_x_after_reset.sh $(CASES_DIR)/capacity_unit.sv,FAIL rsp_valid unknown)
+	@$(PYTHON_EXE) $(REPO_ROOT)/tests/cases/gds_m8_shape.py $(CASES_DIR)/m8_shape.gds
+	@$(call expect_failure,gds_m8_shape,$(CHECKS_ENV) $(PYTHON_EXE) $(REPO_ROOT)/scripts/check_gds_layers.py $(CASES_DIR)/m8_shape.gds,FAIL 1 shape on M8)
+	@CASE_SOURCE_DB=$(CASES_SOURCE_DB) CASE_DB=$(CASES_DIR)/slvt_swapped.odb openroad -exit -no_init \
+	  $(REPO_ROOT)/tests/cases/slvt_swapped.tcl > $(CASES_DIR)/slvt_swapped.make.log 2>&1 \
+	  || { echo "check-cases: no swapped database, see $(CASES_DIR)/slvt_swapped.make.log"; exit 1; }
+	@$(call expect_failure,slvt_swapped,SLVT_DB=$(CASES_DIR)/slvt_swapped.odb openroad -exit -no_init $(REPO_ROOT)/scripts/check_slvt_share.tcl,FAIL SLVT is)
+	@echo "check-cases: all four checks fail on their bad inputs"
