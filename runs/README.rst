@@ -36,3 +36,12 @@ column.
      - not run
      - not run
      - core 40,769
+   * - ``place-2.rst``
+     - ``6cbeeeb``
+     - placement, 53,824 instances, 48.70%
+     - +0.021
+     - 0
+     - not run
+     - not run
+     - not run
+     - core 40,769
