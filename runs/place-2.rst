@@ -4,7 +4,7 @@ Run place-2: placement after the register bridge fix
 ``make place`` at commit ``6cbeeeb`` (4 threads, results in a separate
 folder) repeated place-1 on the RTL in which the register bridge serves an APB
 access whose setup phase fell in reset. Scripts and settings are those of
-place-1. The whole run took 26 minutes, of which placement and repair took 849 s.
+place-1. The whole run took 23 minutes, of which placement and repair took 849 s.
 
 .. list-table::
    :header-rows: 1
