@@ -56,6 +56,7 @@ module frame_builder_tb;
     int value;
     int carriers;
     int seed;
+    int spread;
     int bad_carrier;
     int total;
   } tone_map_t;
@@ -218,9 +219,16 @@ module frame_builder_tb;
     return 24'(mix(32'(s.port * 65536 + s.index), 32'(s.salt), 32'hffff));
   endfunction
 
+  // a spread map has a share of its carriers on, each 0 to 10, and about two above 10
   function automatic int map_entry(input tone_map_t m, input int carrier);
     if (carrier == m.bad_carrier)
       return 12;
+    if (m.seed != 0 && m.spread > 0) begin
+      bit [31:0] h = mix(32'(m.seed), 32'(carrier), 11);
+      if (h[31:23] == 0)
+        return 11 + int'(h[2:0]) % 5;
+      return int'(h[22:16]) % 100 < m.spread ? int'(h[15:0]) % 11 : 0;
+    end
     if (m.seed != 0)
       return int'(mix(32'(m.seed), 32'(carrier), 7) % 11);
     return carrier < m.carriers ? m.value : 0;
@@ -244,6 +252,14 @@ module frame_builder_tb;
       total += entry <= 10 ? entry : 0;
     end
     return total;
+  endfunction
+
+  function automatic bit map_wild(input tone_map_t m);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 1024; c++)
+      if (map_entry(m, c) > 10)
+        return 1;
+    return 0;
   endfunction
 
   // bench state
@@ -599,7 +615,15 @@ module frame_builder_tb;
     m.value = value;
     m.carriers = carriers;
     m.seed = seed;
+    m.spread = 0;
     m.bad_carrier = -1;
+    m.total = map_sum(m);
+    return m;
+  endfunction
+
+  function automatic tone_map_t spread_map(input int stream, input int interval, input int seed, input int spread);
+    tone_map_t m = make_map(stream, interval, 0, 0, seed);
+    m.spread = spread;
     m.total = map_sum(m);
     return m;
   endfunction
@@ -637,7 +661,7 @@ module frame_builder_tb;
       fail($sformatf("bench: load of port-stream %0d completed with both slots valid", m.stream));
     slot_tags[m.stream].push_back(m.interval);
     loads_done[m.stream]++;
-    if (m.bad_carrier >= 0)
+    if (map_wild(m))
       expect_event(EVENT_TM_ENTRY);
     capacity = active[m.stream / 2].capacity[m.stream % 2][m.interval] & 'h7fff;
     if (m.total != capacity) begin
@@ -1942,6 +1966,91 @@ module frame_builder_tb;
     start_traffic(2, 3, 2, 2, 6, 2, 2);
     wait_frames();
     check_status("after the table changes");
+    interval_walk();
+  endtask
+
+  function automatic int symbol_in(input int port, input int interval);
+    port_table_t t = active[port];
+    int choices[$];
+    for (int s = 0; s < t.half_cycle; s++)
+      if (symbol_interval(t, s) == interval)
+        choices.push_back(s);
+    return choices.size() > 0 ? choices[$urandom_range(choices.size() - 1)] : 0;
+  endfunction
+
+  // symbols from the start that stay in the current and the next interval, whose maps are loaded
+  function automatic int loaded_span(input int port, input int start);
+    port_table_t t = active[port];
+    int current = ivl_now[port];
+    int next = next_interval(current, t.interval_count);
+    int span = 0;
+    while (span < 64) begin
+      int j = symbol_interval(t, (start + span) % t.half_cycle);
+      if (j != current && j != next)
+        break;
+      span++;
+    end
+    return span;
+  endfunction
+
+  // six intervals of random lengths and a distinct capacity per stream and interval,
+  // each the total of a random map; every port steps through all six with requests
+  task automatic interval_walk();
+    tone_map_t maps[PORT_STREAMS][6];
+    bit taken[int];
+    port_table_t t;
+
+    for (int p = 0; p < PORTS; p++) begin
+      int symbol = 0;
+      t = '{default: 0};
+      t.interval_count = 6;
+      for (int j = 0; j < 6; j++) begin
+        symbol += random_between(2, 7);
+        t.interval_end[j] = symbol - 1;
+      end
+      t.half_cycle = symbol + random_between(0, 2);
+      for (int s = 0; s < 2; s++)
+        for (int j = 0; j < 6; j++) begin
+          tone_map_t m;
+          do
+            m = spread_map(2 * p + s, j, int'($urandom_range(32'h7fff_ffff, 1)), random_between(3, 100));
+          while (taken.exists(m.total));
+          taken[m.total] = 1;
+          maps[2 * p + s][j] = m;
+          t.capacity[s][j] = m.total;
+        end
+      set_table(p, t);
+      seg_auto[p] = 1;
+    end
+    for (int j = 0; j < 2; j++)
+      for (int ps = 0; ps < PORT_STREAMS; ps++)
+        send_map(maps[ps][j]);
+    wait_maps();
+    check_slot_free("first two intervals of the walk");
+
+    for (int current = 0; current < 6; current++) begin
+      int next = (current + 1) % 6;
+      foreach (ivl_now[p])
+        if (ivl_now[p] != current)
+          fail($sformatf("bench: port %0d in interval %0d, walk at %0d", p, ivl_now[p], current));
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 2; k++) begin
+          int start = symbol_in(p, k == 0 ? current : next);
+          send_request(p, start, random_between(1, loaded_span(p, start)), random_between(0, 2),
+                       random_between(0, 2));
+        end
+      wait_frames();
+      for (int p = 0; p < PORTS; p++)
+        ivl_target[p] = next;
+      while (ivl_change_waiting())
+        step();
+      step(24);
+      for (int ps = 0; ps < PORT_STREAMS; ps++)
+        send_map(maps[ps][(next + 1) % 6]);
+      wait_maps();
+    end
+    check_slot_free("after the interval walk");
+    check_status("after the interval walk");
   endtask
 
   task automatic test_requests();
@@ -2162,8 +2271,66 @@ module frame_builder_tb;
     check_status("after the restart");
   endtask
 
+  // the port stops returning credits and must then send exactly the credits it holds
+  task automatic spend_all_credits(input int port, input string where);
+    int sent = flits_received[port];
+    longint last_flit = cycle;
+    bit done = 0;
+    mapper_stall[port] = 1;
+    while (!done) begin
+      step();
+      if (flits_received[port] != sent) begin
+        sent = flits_received[port];
+        last_flit = cycle;
+      end
+      if (credit_due[port] == 0 && flits_received[port] == credit_returned[port]) begin
+        step(400);
+        done = 1;
+      end else if (cycle - last_flit > 20000) begin
+        fail($sformatf("port %0d %s: stopped after %0d flits with %0d of %0d credits returned (%0d flits waiting)",
+                       port, where, flits_received[port], credit_returned[port], credit_returned[port] + credit_due[port],
+                       expected[port].size()));
+        done = 1;
+      end
+    end
+    if (expected[port].size() == 0)
+      fail($sformatf("bench: port %0d %s: the frame ran out before the credits", port, where));
+    mapper_stall[port] = 0;
+  endtask
+
+  // each port has its own depth; a frame of about 965 flits outlasts every depth
+  task automatic credit_depths();
+    int received;
+    full_load_setup(8'hf0);
+    for (int p = 0; p < PORTS; p++) begin
+      int other = (p + 5) % PORTS;
+      seg_auto[p] = 1;
+      start_traffic(other, 2, 2, 2, 4, 2, 4);
+
+      // from idle, with every credit back, the port sends its whole depth and stops
+      while (outstanding(p) > 0 || credit_due[p] > 0 || drain_queue[p].size() > 0)
+        step();
+      received = flits_received[p];
+      mapper_stall[p] = 1;
+      send_request(p, pick_start(p), 4, 0, 5);
+      spend_all_credits(p, "from idle");
+      if (flits_received[p] - received != mapper_depth[p])
+        fail($sformatf("port %0d: %0d flits against a depth of %0d", p, flits_received[p] - received, mapper_depth[p]));
+
+      // credits come back while the other port sends, then stop in mid-frame
+      send_request(p, pick_start(p), 4, 0, 5);
+      wait_requests();
+      while (frames[p].size() > 0)
+        step();
+      while (expected[p].size() > mapper_depth[p] + 64)
+        step();
+      spend_all_credits(p, "in mid-frame");
+      wait_frames();
+    end
+  endtask
+
   task automatic test_reset_credits();
-    mapper_depth[0] = 120;
+    mapper_depth = '{120, 40, 600, 256, 90, 513, 700, 64};
     power_up();
     full_load_setup(8'h0f);
     for (int p = 0; p < 4; p++)
@@ -2201,6 +2368,8 @@ module frame_builder_tb;
     clear_status(8'hff);
     restart_after_reset();
     check_status("after the restart");
+    credit_depths();
+    check_status("after the credit depths");
   endtask
 
   task automatic test_reset_apb();
@@ -2257,7 +2426,7 @@ module frame_builder_tb;
       void'($urandom(seed));
     case (test_name)
       "power_up": watchdog_us = 200.0;
-      "workload": watchdog_us = 600.0;
+      "workload", "tables": watchdog_us = 600.0;
       default: watchdog_us = 400.0;
     endcase
   end
