@@ -450,18 +450,22 @@ and soft blockages keep logic out of narrow channels.
    * - east
      - ``map_*``
      - 87
-     - M4 and M6
-     - 8.4 um
+     - M4
+     - 16.7 um at 0.192 um
    * - west
      - ``req_*``, ``rsp_*``, ``apb_*``, ``pclk``, ``presetn``
      - 215
-     - M4 and M6
-     - 20.6 um
+     - M4
+     - 41.3 um at 0.192 um
    * - south
      - ``ivl_*`` (32), scan and ``test_mode`` (34) west of the keep-out, ``clk``, ``rst_n``
      - 68
      - M5
-     -
+     - 13.1 um at 0.192 um
+
+East and west pins stand on M4 only. The M6 straps run to those edges, where
+the chip feeds them, and M6 pins between them shorted to the straps in the
+first detailed routing (run route-1).
 
 Power grid
 ----------

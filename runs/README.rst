@@ -45,3 +45,12 @@ column.
      - not run
      - not run
      - core 40,769
+   * - ``place-3.rst``
+     - see record
+     - placement, 53,782 instances, 48.69%
+     - +0.014
+     - 0
+     - not run
+     - not run
+     - not run
+     - core 40,769

@@ -202,10 +202,10 @@ set loader_x1 $tone_map_x
 set map_y0 [to_um [[[lindex $tone_map 1] getBBox] yMax]]
 set map_y1 [to_um [[[lindex $tone_map 0] getBBox] yMin]]
 
-# Mapper pins alternate between M4 and M6 at 0.192 um. Where the gap between
-# the tone maps is shorter than they need, their span grows about its centre.
+# Mapper pins stand on M4 at 0.192 um. Where the gap between the tone maps is
+# shorter than they need, their span grows about its centre.
 set pin_spacing 0.192
-set map_span [expr {[llength [find_ports map_*]] * $pin_spacing / 2 + 1.0}]
+set map_span [expr {[llength [find_ports map_*]] * $pin_spacing + 1.0}]
 if {$map_y1 - $map_y0 < $map_span} {
   set map_centre [expr {($map_y0 + $map_y1) / 2}]
   set map_y0 [expr {$map_centre - $map_span / 2}]
@@ -229,7 +229,9 @@ set pin_x [expr {$track_offset + round(($clock_x - $track_offset) / $track_pitch
 place_pin -pin_name clk -layer M5 -location [list $pin_x 0.1] -pin_size {0.024 0.2}
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$pin_x + 1.92}] 0.1] -pin_size {0.024 0.2}
 
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance $pin_spacing \
+# East and west pins go on M4 only. The M6 straps run to those edges, where
+# the chip feeds them, and M6 pins there shorted to them in detailed routing.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_spacing \
   -exclude [format "bottom:%.3f-%.3f" $keepout_x0 $keepout_x1]
 
 write_db $::env(OUTPUT_DB)
