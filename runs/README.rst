@@ -46,7 +46,7 @@ column.
      - not run
      - core 40,769
    * - ``place-3.rst``
-     - see record
+     - ``49379c0``
      - placement, 53,782 instances, 48.69%
      - +0.014
      - 0
