@@ -54,3 +54,12 @@ column.
      - not run
      - not run
      - core 40,769
+   * - ``route-1.rst``
+     - ``ee03cae``
+     - detailed routing, 64,635 instances
+     - +0.004 (global route)
+     - 0
+     - +0.020 (fast)
+     - 0
+     - 28
+     - core 40,769
