@@ -52,8 +52,8 @@ HASH := $(REPO_ROOT)/flow/hash_inputs.sh
 RUN_STAGE := $(STAGE_ENV) $(REPO_ROOT)/flow/run_stage.sh
 CONSTRAINT_FILES := $(wildcard $(REPO_ROOT)/constraints/*.sdc $(REPO_ROOT)/constraints/*.tcl)
 STAGE_NAMES := floorplan scan_swap pdn place scan_stitch cts route eco finish views
-STAGE_HELPERS := $(filter-out $(foreach name,$(STAGE_NAMES),$(REPO_ROOT)/flow/scripts/$(name).tcl),$(wildcard $(REPO_ROOT)/flow/scripts/*.tcl))
-STAGE_INPUTS := $(PLATFORM_MANIFEST) $(FLOW_SDC) $(CONSTRAINT_FILES) $(STAGE_HELPERS) $(REPO_ROOT)/flow/run_stage.sh
+STAGE_COMMON := $(filter-out $(foreach name,$(STAGE_NAMES),$(REPO_ROOT)/flow/scripts/$(name).tcl),$(wildcard $(REPO_ROOT)/flow/scripts/*.tcl))
+STAGE_INPUTS := $(PLATFORM_MANIFEST) $(FLOW_SDC) $(CONSTRAINT_FILES) $(STAGE_COMMON) $(REPO_ROOT)/flow/run_stage.sh
 STAGE_SETTINGS := $(ASAP7_USE_VT) $(FLOW_HOME)
 
 .PHONY: FORCE platform synth floorplan place cts route final views cells clean-flow

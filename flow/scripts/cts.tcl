@@ -1,0 +1,191 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/common.tcl
+
+set start [clock seconds]
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# SRAMs off the tree
+# The tree builder gives macros a tree of their own, which clocked the SRAMs
+# far from their registers. Their clock pins are taken off before the tree and
+# given a buffer of their own after it, beside the leaf buffers of the same
+# clock. An SRAM clock pin loads 25 fF, as much as fifty flip-flops, and hung
+# on a leaf net it broke the 60 ps clock slew at typical.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "cts: [$inst getName] has no clock net"
+  }
+  lappend sram_clocks [list $inst [$net getName]]
+  $iterm disconnect
+}
+
+# tree
+# Timing repair after the tree can stop with ODB-0445 on nets that carry a
+# non-default rule, so the tree is built without one.
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -apply_ndr none
+
+# SRAMs onto the register tree
+proc drives_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[drives_flop $net]} {
+      lappend leaves $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_index 0
+foreach entry $sram_clocks {
+  lassign $entry inst root_name
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best "NULL"
+  set best_distance 0
+  foreach net [leaf_nets [$block findNet $root_name]] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "cts: no leaf net of $root_name for [$inst getName]"
+  }
+
+  # new leaf buffer fed by the parent of the nearest leaf, in front of the pins
+  set parent [[[[driver_of $best] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$sram_index]
+  set leaf [odb::dbNet_create $block clknet_sram_$sram_index]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf
+  $iterm connect $leaf
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set x [expr {[$box xMin] - [um 3.0] - [$sram_buffer getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + [um 3.0]}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clock from %s beside %s" [$inst getName] [$buffer getName] [$best getName]]
+  incr sram_index
+}
+
+# constraints on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# repair at both corners
+# The hold margin covers the fakerams, whose inputs want about 50 ps of hold,
+# and the difference to sign-off's extraction. The HB delay cells are freed
+# for it, since a BUFx2 chain costs far more cells.
+unset_dont_use {HB*_ASAP7_75t_*}
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# timing, tree and area
+estimate_parasitics -placement
+set summary [open $reports/cts_summary.rpt w]
+puts $summary [format "instances %d" [llength [$block getInsts]]]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    puts $summary [format "%s %s WNS %.3f ns TNS %.3f ns" $corner $check \
+      [expr {[worst_slack -corner $corner -$side] / 1000.0}] \
+      [expr {[total_negative_slack -corner $corner -$side] / 1000.0}]]
+  }
+}
+foreach clock {clk pclk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  foreach corner {slow fast} {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [dict get $corners $corner]
+    }
+    set mean [dict get $means $corner]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $summary [format "%s %s latency mean %.1f ps min %.1f ps max %.1f ps spread %.1f ps" \
+      $clock $corner [expr {$mean * 1e12}] [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {($high - $low) * 1e12}]]
+  }
+}
+set slowest 0.0
+foreach pin [sta::all_registers -clock_pins] {
+  set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+}
+puts $summary [format "clock pin slew max %.1f ps" $slowest]
+puts $summary [format "run time %d s" [expr {[clock seconds] - $start}]]
+close $summary
+puts [string trim [read [open $reports/cts_summary.rpt]]]
+
+report_clock_skew -corner slow > $reports/cts_skew.rpt
+report_clock_skew -corner fast >> $reports/cts_skew.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap input fanout} -digits 3 > $reports/cts_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap input fanout} -digits 3 > $reports/cts_hold.rpt
+save_layout_image $reports/cts.png
+
+write_db $::env(OUTPUT_DB)
