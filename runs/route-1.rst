@@ -56,9 +56,8 @@ strap finger::
 The stage then failed after extraction with ``STA-0341 incomplete command at
 end of file``: OpenROAD reads its script as it runs, and ``route.tcl`` had been
 edited during the 89-minute route. The stage runner then deleted the routed
-database, so no routed timing was reported. Later runs use a copy of the
-script frozen at their start, and ``route.tcl`` now stops detailed routing
-after 20 rounds, because the count reached 28 at round 7 and stayed there to
+database, so no routed timing was reported. ``route.tcl`` now stops detailed
+routing after 20 rounds, because the count reached 28 at round 7 and stayed there to
 round 63. The pins were moved to M4 (place-3). Clock-pin slew is quoted at the
 slow corner; the sign-off limit of 60 ps applies at the typical corner and was
 not measured here.
