@@ -63,3 +63,12 @@ column.
      - 0
      - 28
      - core 40,769
+   * - ``grt-2.rst``
+     - ``d666ed2``
+     - global routing of place-3, 64,586 instances
+     - +0.001
+     - 0
+     - +0.020 (fast)
+     - 0
+     - not run
+     - core 40,769
