@@ -54,3 +54,5 @@ The tree took 461 s and global routing with its repair 1,222 s. Lines from
 
 With no overflow and timing met at both corners, detailed routing is the next
 step. It was not started, because it takes over an hour on this block.
+
+.. image:: grt-2.png

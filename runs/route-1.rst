@@ -63,3 +63,5 @@ slow corner; the sign-off limit of 60 ps applies at the typical corner and was
 not measured here.
 
 Not run: routed timing, antenna check, fill, GDS, DRC, LVS, IR drop.
+
+.. image:: route-1.png
