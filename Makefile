@@ -39,3 +39,46 @@ layout-check: place
 	tests/cases/layout/run.sh $(PLACED_DB)
 
 ci: model-test function place early layout-check
+
+# full sign-off
+# The layout is rebuilt to GDS, ECO round included, from whatever stage
+# changed; then the project's own checks and the whole sign-off run. Every
+# part runs, whatever fails first, and the target fails if any part did.
+FINAL_DB := $(FLOW_RESULTS)/6_final.odb
+POWER_SOURCES := signoff/power_sources.toml
+SIGNOFF_OUT ?= build/signoff/full
+
+.PHONY: power-sources routed-checks signoff
+
+# The feed points are generated from the final database; the committed file
+# must equal the one generated from the layout being signed off.
+power-sources: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(FLOW_RESULTS)/reports
+	INPUT_DB=$(FINAL_DB) SOURCES_OUT=$(FLOW_RESULTS)/reports/power_sources.toml \
+	  openroad -exit -no_init scripts/power_sources.tcl > $(FLOW_RESULTS)/logs/power_sources.log 2>&1 \
+	  || { tail -n 20 $(FLOW_RESULTS)/logs/power_sources.log; exit 1; }
+	@cmp -s $(FLOW_RESULTS)/reports/power_sources.toml $(POWER_SOURCES) \
+	  || { echo "power-sources: $(POWER_SOURCES) differs from the final layout's; copy"; \
+	       echo "  $(FLOW_RESULTS)/reports/power_sources.toml over it and commit"; exit 1; }
+	@echo "power-sources: $(POWER_SOURCES) matches the final layout"
+
+# the floorplan, scan and strap checks of CI and the own scripts, on the routed layout
+routed-checks: $(FLOW_RESULTS)/6_final.gds
+	@failed=""; \
+	CHECK_DB=$(FINAL_DB) openroad -exit -no_init scripts/check_layout.tcl || failed="$$failed layout"; \
+	tests/cases/layout/run.sh $(FINAL_DB) || failed="$$failed layout-cases"; \
+	$(MAKE) --no-print-directory own-checks CHECKS_DB=$(FINAL_DB) || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory check-cases || failed="$$failed check-cases"; \
+	if [ -n "$$failed" ]; then echo "routed-checks: FAIL$$failed"; exit 1; fi; \
+	echo "routed-checks: pass"
+
+signoff:
+	@start=$$(date +%s); failed=""; \
+	$(MAKE) --no-print-directory final || { echo "signoff: the layout did not build"; exit 1; }; \
+	echo "signoff: layout built in $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory power-sources || failed="$$failed power-sources"; \
+	$(MAKE) --no-print-directory routed-checks || failed="$$failed routed-checks"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	echo "signoff: took $$(( $$(date +%s) - start )) s in all"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
+	echo "signoff: every part ran; the verdict is the last line of the sign-off run above"
