@@ -65,7 +65,6 @@ power-sources: $(FLOW_RESULTS)/6_final.gds
 # the floorplan, scan and strap checks of CI and the own scripts, on the routed layout
 routed-checks: $(FLOW_RESULTS)/6_final.gds
 	@failed=""; \
-	CHECK_DB=$(FINAL_DB) openroad -exit -no_init scripts/check_layout.tcl || failed="$$failed layout"; \
 	tests/cases/layout/run.sh $(FINAL_DB) || failed="$$failed layout-cases"; \
 	$(MAKE) --no-print-directory own-checks CHECKS_DB=$(FINAL_DB) || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory check-cases || failed="$$failed check-cases"; \

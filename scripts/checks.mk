@@ -64,4 +64,8 @@ check-cases:
 	  $(REPO_ROOT)/tests/cases/slvt_swapped.tcl > $(CASES_DIR)/slvt_swapped.make.log 2>&1 \
 	  || { echo "check-cases: no swapped database, see $(CASES_DIR)/slvt_swapped.make.log"; exit 1; }
 	@$(call expect_failure,slvt_swapped,SLVT_DB=$(CASES_DIR)/slvt_swapped.odb openroad -exit -no_init $(REPO_ROOT)/scripts/check_slvt_share.tcl,FAIL SLVT is)
-	@echo "check-cases: all four checks fail on their bad inputs"
+	@CASE_SOURCE_DB=$(CASES_SOURCE_DB) CASE_DB=$(CASES_DIR)/power_sources_cut.odb openroad -exit -no_init \
+	  $(REPO_ROOT)/tests/cases/power_sources_cut.tcl > $(CASES_DIR)/power_sources_cut.make.log 2>&1 \
+	  || { echo "check-cases: no cut database, see $(CASES_DIR)/power_sources_cut.make.log"; exit 1; }
+	@$(call expect_failure,power_sources_cut,INPUT_DB=$(CASES_DIR)/power_sources_cut.odb SOURCES_OUT=$(CASES_DIR)/power_sources_cut.toml openroad -exit -no_init $(REPO_ROOT)/scripts/power_sources.tcl,VDD has no strap end on the west edge)
+	@echo "check-cases: all five checks fail on their bad inputs"

@@ -64,7 +64,7 @@ foreach name {VDD VSS} {
 foreach name {VDD VSS} {
   foreach side {north south east west} {
     if {![dict exists $counts "$name $side"]} {
-      error "power_sources: $name has no strap end on the $side edge"
+      error "power_sources: FAIL $name has no strap end on the $side edge"
     }
   }
 }
