@@ -47,6 +47,8 @@ ci: model-test function place early layout-check
 FINAL_DB := $(FLOW_RESULTS)/6_final.odb
 POWER_SOURCES := signoff/power_sources.toml
 SIGNOFF_OUT ?= build/signoff/full
+# for example --record, to renew runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: power-sources routed-checks signoff
 
@@ -77,7 +79,7 @@ signoff:
 	echo "signoff: layout built in $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) --no-print-directory power-sources || failed="$$failed power-sources"; \
 	$(MAKE) --no-print-directory routed-checks || failed="$$failed routed-checks"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	echo "signoff: took $$(( $$(date +%s) - start )) s in all"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: every part ran; the verdict is the last line of the sign-off run above"

@@ -58,6 +58,10 @@ result outline [expr {abs($aspect - 1.2) < 0.001}] [format "%.3f x %.3f um, %.4f
 set macro_area 0.0
 set placed_area 0.0
 foreach inst [$block getInsts] {
+  # fill cells are not counted
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
   set area [master_area [$inst getMaster]]
   set placed_area [expr {$placed_area + $area}]
   if {[[$inst getMaster] isBlock]} {
@@ -142,6 +146,21 @@ foreach row [$block getRows] {
     lappend intruders "row [$row getName]"
   }
 }
+# every segment and via box of a routed wire
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      lappend shapes [odb::dbWirePathShape_shape_get $shape]
+    }
+  }
+  return $shapes
+}
+
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -152,7 +171,7 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [odb::getWireShapes $wire] {
+    foreach shape [wire_shapes $wire] {
       if {[overlaps $shape $box_x0 0 $box_x1 $box_y1]} {
         lappend intruders "wire [$net getName]"
       }
@@ -458,7 +477,7 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [odb::getWireShapes $wire] {
+    foreach shape [wire_shapes $wire] {
       if {[$shape isVia]} {
         continue
       }

@@ -68,13 +68,76 @@ proc sram_clocks_on_leaves {} {
   return $found
 }
 
+# A port must meet a buffer, never logic: each input's loads and each
+# output's driver are buffers, delay cells or inverters. Scan stitching joins
+# scan ports to flip-flops directly, and repair after the port buffers hangs
+# logic beside them, which sign-off's port_buffers item finds on the routed
+# database.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+proc unbuffered_ports {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    foreach iterm [$net getITerms] {
+      set side [expr {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {$side && ![is_buffer [$iterm getInst]]} {
+        lappend found $bterm
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# The hold repair of the flow, whose SDC keeps rst_n's hold checks for test
+# mode, put a delay cell on the trunk of rst_n. That trunk also feeds the
+# reset synchronizer's test-mode bypass, whose path sign-off bounds by one clk
+# period in func (1.0 ns with a 0.4 ns input delay), and the delay cell made it
+# 30 ps too long. The delay is wanted only at the synchronizer's own flops, so
+# it moves in front of their reset pins.
+proc trunk_delay_cells {port} {
+  set found {}
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match HB* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend found $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $found
+}
+
 set timing [violations]
 set leaves [sram_clocks_on_leaves]
+set ports [unbuffered_ports]
+set reset_port rst_n
+set reset_flops {u_core_reset.stage1$_DFF_PN0_ u_core_reset.stage2$_DFF_PN0_}
+set trunk_cells [trunk_delay_cells $reset_port]
 set summary [open $reports/eco_summary.rpt w]
 puts $summary "timing before: [expr {[llength $timing] ? [join $timing {, }] : {met}}]"
 puts $summary "SRAM clock pins on leaf nets: [llength $leaves]"
+puts $summary "ports without a buffer: [llength $ports]"
+puts $summary "delay cells on the $reset_port trunk: [llength $trunk_cells]"
 
-if {[llength $timing] || [llength $leaves]} {
+if {[llength $timing] || [llength $leaves] || [llength $ports] || [llength $trunk_cells]} {
   # Unchanged cells stay where they are, so only new and resized cells move.
   set placed {}
   foreach inst [$block getInsts] {
@@ -118,6 +181,76 @@ if {[llength $timing] || [llength $leaves]} {
     puts $summary "[$inst getName]: clock moved from [$old getName] to [$buffer getName]"
   }
 
+  # a buffer between each unbuffered port and the logic, beside the pin
+  set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set core [$block getCoreArea]
+  foreach bterm $ports {
+    set name [$bterm getName]
+    regsub -all {[^A-Za-z0-9]+} $name _ tag
+    set old [$bterm getNet]
+    set new [odb::dbNet_create $block portnet_eco_$tag]
+    set buffer [odb::dbInst_create $block $port_buffer portbuf_eco_$tag]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $new
+        }
+      }
+      [$buffer findITerm A] connect $old
+      [$buffer findITerm Y] connect $new
+    } else {
+      $bterm connect $new
+      [$buffer findITerm A] connect $old
+      [$buffer findITerm Y] connect $new
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set touched [$old getName] $old
+    puts $summary "$name: buffer [$buffer getName]"
+  }
+
+  # the reset's delay cells from the trunk to the synchronizer's flops
+  if {[llength $trunk_cells]} {
+    set delay_master [[lindex $trunk_cells 0] getMaster]
+    foreach inst $trunk_cells {
+      set in [[$inst findITerm A] getNet]
+      set out [[$inst findITerm Y] getNet]
+      foreach iterm [$out getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm connect $in
+        }
+      }
+      puts $summary "$reset_port: delay cell [$inst getName] taken off the trunk"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      dict set touched [$in getName] $in
+    }
+    set pins {}
+    foreach flop $reset_flops {
+      set inst [$block findInst $flop]
+      if {$inst eq "NULL"} {
+        error "eco: no reset synchronizer flop $flop"
+      }
+      lappend pins [$inst findITerm RESETN]
+    }
+    set trunk [[lindex $pins 0] getNet]
+    set branch [odb::dbNet_create $block resetnet_eco_0]
+    set delay [odb::dbInst_create $block $delay_master resetdelay_eco_0]
+    [$delay findITerm A] connect $trunk
+    [$delay findITerm Y] connect $branch
+    foreach pin $pins {
+      $pin connect $branch
+    }
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    dict set touched [$trunk getName] $trunk
+    puts $summary "$reset_port: delay cell [$delay getName] in front of [join $reset_flops {, }]"
+  }
+
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 10
@@ -157,7 +290,57 @@ if {[llength $timing] || [llength $leaves]} {
   # The changes are local and the router settles within a few rounds, so it
   # stops at 20 instead of 64.
   set drc_report $reports/eco_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+  # The router can stop with DRT-1231 on a pin of an untouched net next to
+  # the changes, one pin a time. That net's wires go too and the router runs
+  # again; after eight such rounds every signal wire goes, and the guides stay.
+  # Each round's messages go to a report of their own, where the pins are
+  # read, so that a handled stop leaves no error in the stage's log; any
+  # other failure stops the stage.
+  set unreached {}
+  for {set round 1} {1} {incr round} {
+    set round_log $reports/eco_route_round$round.log
+    set command [list detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1]
+    set failed [catch {tee -file $round_log -quiet $command} message]
+    set handle [open $round_log]
+    set text [read $handle]
+    close $handle
+    set count [regexp -all -inline -line {Number of violations = [0-9]+} $text]
+    puts "eco: routing round $round [expr {$failed ? "stopped: $message" : "done"}], [lindex $count end], messages in $round_log"
+    if {!$failed} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $round > 9} {
+      error "eco: detailed routing failed in round $round: $message, see $round_log"
+    }
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+    set fresh 0
+    foreach {line pin} $pins {
+      if {[dict exists $unreached $pin]} {
+        continue
+      }
+      dict set unreached $pin {}
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        error "eco: DRT-1231 on $pin, whose instance is not found"
+      }
+      set net [[$inst findITerm [file tail $pin]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr fresh
+    }
+    if {$round >= 9} {
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts $summary "router: every signal wire removed after $round rounds of DRT-1231"
+    } elseif {$fresh == 0} {
+      error "eco: DRT-1231 without a new pin in $round_log"
+    }
+    puts $summary "router: DRT-1231 in round $round, pins [join [dict keys $unreached] {, }]"
+  }
   if {[check_antennas]} {
     repair_antennas
     detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
@@ -186,6 +369,8 @@ if {[llength $timing] || [llength $leaves]} {
 set after [violations]
 puts $summary "timing after: [expr {[llength $after] ? [join $after {, }] : {met}}]"
 puts $summary "SRAM clock pins on leaf nets after: [llength [sram_clocks_on_leaves]]"
+puts $summary "ports without a buffer after: [llength [unbuffered_ports]]"
+puts $summary "delay cells on the $reset_port trunk after: [llength [trunk_delay_cells $reset_port]]"
 foreach corner {slow fast} {
   foreach side {max min} {
     set check [expr {$side eq "max" ? "setup" : "hold"}]
