@@ -72,3 +72,39 @@ column.
      - 0
      - not run
      - core 40,769
+   * - ``route-2.rst``
+     - ``9124324``
+     - detailed routing of place-3, 64,586 instances
+     - +0.020 (own extraction)
+     - 0
+     - +0.008 (fast)
+     - 0
+     - 0 router violations
+     - core 40,769
+   * - ``signoff-1.rst``
+     - ``1a063e5``, ``fc8b13e``
+     - clean ``make signoff``: GDS and the whole sign-off, FAIL (ir, drc, slack, electrical, record)
+     - -0.030 (SS)
+     - -0.030
+     - +0.006 (TT)
+     - 0
+     - 14,924 in 88 of 437 windows (V6, V1)
+     - core 40,769, cells 8,318 um2
+   * - ``grid-1.rst``
+     - candidate grid script on ``fb65275``
+     - power grid alone through the sign-off deck
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 V6 and V1 markers
+     - n/a
+   * - ``signoff-2.rst``
+     - ``fb65275``
+     - ``make signoff`` from the ECO stage, FAIL (ir, drc)
+     - +0.004 (SS)
+     - 0
+     - +0.010 (FF)
+     - 0
+     - 14,924 in 88 of 437 windows (V6, V1)
+     - core 40,769, cells 8,320 um2
