@@ -477,10 +477,19 @@ east to west, one pair every 10.8 um. Straps stop at the keep-out. The SRAMs'
 M4 supply pins are reached from M7 through via stacks.
 
 The technology allows no M6 or M7 shape wider than 0.64 um, so a strap is a
-group of fingers: three 0.544 um fingers 0.8 um apart on M7 (1.63 um of metal),
-and five 0.288 um fingers on M6, each on a rail of its own net. This gives
-each strap about the 1.6 um of metal that keeps the drop near 2%. The straps take
-about 40% of the M7 tracks and 33% of the M6 tracks.
+group of fingers: five 0.544 um fingers 0.8 um apart on M7 (2.72 um of metal),
+and five 0.288 um fingers on M6, each on a rail of its own net. The plan's
+three M7 fingers (1.63 um) were expected to keep the drop near 2%; at the
+first measured power, 68.5 mW, they dropped 6.8% on VDD and 5.6% on VSS (run
+signoff-1), so the M7 straps were widened to the five fingers that fit
+between a VDD and a VSS centre line with 1.66 um left for signals. The straps
+take 50% of the M7 width and 27% of the M6 width.
+
+Rails reach M7 through short via stacks. Every cut array of the grid has a
+pitch of 0.08 um, since V6 cuts need 45 nm of space and the default arrays
+leave 34 nm. Where an M6 finger, which lies on a rail of its own net, crosses
+an M7 finger, the rail's stack and the M6 to M7 connection would put two
+offset V6 arrays in one place; the stack's array is removed there.
 
 The chip feeds the block only where its straps cross the block's edges, so the
 drop analysis feeds each M7 strap at its north and south ends and each M6

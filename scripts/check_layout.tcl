@@ -492,9 +492,9 @@ result routing_layers [expr {[llength $extra_layers] == 0 && $top_name eq "M7" &
   "layers above M7 in the technology: [expr {[llength $extra_layers] ? $extra_layers : {none}}], signal layers $bottom_name to $top_name, [llength $stray] shapes out of range"
 
 # M7 straps
-# Each strap is three 0.544 um fingers 0.8 um apart about its centre line. A
+# Each strap is five 0.544 um fingers 0.8 um apart about its centre line. A
 # strap at the die edge may lose the fingers that would cross it.
-set finger_offsets {-0.8 0.0 0.8}
+set finger_offsets {-1.6 -0.8 0.0 0.8 1.6}
 set strap_errors {}
 set strap_count 0
 foreach {net_name first} {VDD 2.16 VSS 7.56} {
