@@ -74,7 +74,7 @@ Findings
      - With the straps as pins along their length, the drop analysis sees only the rails and vias. Fed from the block's edges, 0.544 um straps drop about 4%.
      - serious
      - The drop analysis feeds M7 straps at their north and south ends and M6 straps at their east and west ends (``signoff/power_sources.toml``, generated from the final database). Straps are sized from the first measured power.
-     - sign-off ``ir`` check with those feed points: 6.81% on VDD and 5.56% on VSS at 68.5 mW with three M7 fingers (runs signoff-1 and signoff-2), still open in ``signoff/pending``
+     - sign-off ``ir`` check with those feed points: 6.81% on VDD and 5.56% on VSS at 68.5 mW with three M7 fingers (runs signoff-1 and signoff-2), 5.07% and 3.87% with five (run pdn-2); still open in ``signoff/pending``
    * - 12
      - Three 84 um interleavers make a 252 um column in a core about 204 um tall.
      - serious

@@ -91,7 +91,7 @@ column.
      - 14,924 in 88 of 437 windows (V6, V1)
      - core 40,769, cells 8,318 um2
    * - ``grid-1.rst``
-     - candidate grid script on ``fb65275``
+     - ``ffe6fec``
      - power grid alone through the sign-off deck
      - n/a
      - n/a
@@ -108,3 +108,12 @@ column.
      - 0
      - 14,924 in 88 of 437 windows (V6, V1)
      - core 40,769, cells 8,320 um2
+   * - ``pdn-2.rst``
+     - ``ffe6fec``
+     - the wider grid through detailed routing; sign-off's layout checks before ECO
+     - -0.042 (SS, ``rst_n``, mended by ECO)
+     - -0.042
+     - +0.003 (FF)
+     - 0
+     - 204 in 88 of 437 windows (V1)
+     - core 40,769, cells 8,318 um2

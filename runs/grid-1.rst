@@ -26,7 +26,7 @@ windows; the grid is the same in every window.
    * - as above, the mesh without a connection of its own
      - 0, but pdngen then leaves out the M6 mesh altogether
      - 0
-   * - five M7 fingers, 0.08 um pitch everywhere, and the stack's V6 array removed where a mesh via covers it (the candidate grid)
+   * - five M7 fingers, 0.08 um pitch everywhere, and the stack's V6 array removed where a mesh via covers it (``ffe6fec``)
      - 0
      - 0
 
@@ -34,4 +34,4 @@ The last grid removed 10,555 stack V6 arrays, passes ``check_power_grid`` on
 both nets, and has its strap ends on all four edges (VDD: north 104, south
 92, east 6, west 86; VSS: north 100, south 90, east 5, west 84), which
 ``signoff/power_sources.toml`` lists. Its drop is measured only on a routed
-layout (run pdn-2).
+layout: 5.07% on VDD and 3.87% on VSS (run pdn-2).

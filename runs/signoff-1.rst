@@ -49,12 +49,13 @@ What each miss decided:
   and moves ``rst_n``'s delay cell off the trunk (``fb65275``, run signoff-2).
 * V6 and V1 spacing: every marker sits in the grid's via arrays, first where a
   rail stack's two cuts stand 34 nm apart, and then where a rail stack and the
-  M6 to M7 connection put offset arrays in one place. A candidate grid that
+  M6 to M7 connection put offset arrays in one place. The grid of ``ffe6fec``
   gives every array a 0.08 um pitch and drops the stack's V6 array under a
   mesh via has no V6 or V1 marker on a stream of the grid alone (run grid-1).
 * drop: 47.7 mV on VDD, worst between the middle SRAMs, where the SRAMs draw
   most of the 68.5 mW. Three M7 fingers (1.63 um of metal a strap) are too
-  little; the candidate grid has five (2.72 um).
+  little; the grid of ``ffe6fec`` has five (2.72 um), which dropped 5.07% (run
+  pdn-2).
 * record: ``runs/signoff.csv`` is written by signoff-2.
 
 The own checks on the routed database: the layout check stopped on
