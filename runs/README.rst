@@ -110,10 +110,10 @@ column.
      - core 40,769, cells 8,320 um2
    * - ``pdn-2.rst``
      - ``ffe6fec``
-     - the wider grid through detailed routing; sign-off's layout checks before ECO
-     - -0.042 (SS, ``rst_n``, mended by ECO)
-     - -0.042
-     - +0.003 (FF)
+     - the wider grid through ECO and GDS; sign-off's layout checks before and after ECO
+     - -0.010 (SS, recovery from ``rst_n``, after ECO)
+     - -0.020
+     - +0.003 (FF, before ECO)
      - 0
      - 204 in 88 of 437 windows (V1)
      - core 40,769, cells 8,318 um2

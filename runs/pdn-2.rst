@@ -60,3 +60,19 @@ repaired, and routed again with 0 violations in one round. From
     detailed route violations 0
     slow setup WNS 0.001 ns TNS 0.000 ns
     fast hold WNS 0.011 ns TNS 0.000 ns
+
+After the ECO stage, fill and GDS, ``signoff run --only
+electrical,slack,drc,routing`` ran on the final database and stream of this
+grid:
+
+* electrical: 13 of 13 passed (ports buffered, slew repaired)
+* slack: 44 of 45; ``recovery/func/SS -0.01034 ns, rst_n to
+  u_core_reset.stage2$_DFF_PN0_/RESETN; 2 of 4 endpoints miss, by 0.02044 ns
+  in all``. The delay cell that the ECO stage now puts in front of the reset
+  synchronizer's flip-flops (for their hold in shift mode) is too slow for
+  their one-period bound in ``func``; in signoff-2 the same edit passed.
+* drc: the same 204 V1.S.3 markers, no V6 marker
+* routing: not finished when this record was written
+
+These stand in ``signoff/pending``. The whole sign-off (function, logic,
+power, drop and LVS included) has not been run on this grid.
