@@ -72,7 +72,7 @@ grid:
   synchronizer's flip-flops (for their hold in shift mode) is too slow for
   their one-period bound in ``func``; in signoff-2 the same edit passed.
 * drc: the same 204 V1.S.3 markers, no V6 marker
-* routing: not finished when this record was written
+* routing: 7 of 7 passed (wire 380,890 um); hold slack +0.011 ns
 
 These stand in ``signoff/pending``. The whole sign-off (function, logic,
 power, drop and LVS included) has not been run on this grid.
