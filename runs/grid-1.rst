@@ -35,3 +35,10 @@ both nets, and has its strap ends on all four edges (VDD: north 104, south
 92, east 6, west 86; VSS: north 100, south 90, east 5, west 84), which
 ``signoff/power_sources.toml`` lists. Its drop is measured only on a routed
 layout: 5.07% on VDD and 3.87% on VSS (run pdn-2).
+
+.. image:: grid-1.png
+
+A 22 x 18 um window of the ``ffe6fec`` grid at (100, 95) um, drawn from the
+grid-only stream with KLayout: M7 fingers red (five a strap), M6 fingers blue,
+M1 rails grey, V6 cuts black; the corner of a 256x64 SRAM at the top, where
+the M6 fingers stop at its halo.

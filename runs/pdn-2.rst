@@ -76,3 +76,7 @@ grid:
 
 These stand in ``signoff/pending``. The whole sign-off (function, logic,
 power, drop and LVS included) has not been run on this grid.
+
+.. image:: pdn-2.png
+
+The layout of this run after detailed routing, before ECO.

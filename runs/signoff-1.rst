@@ -65,3 +65,8 @@ no longer found the first flip-flop behind a buffered scan port; both fixed in
 check, the GDS layer check (no shape on M8, M9, V7, V8), the SLVT share
 (10.81% of 58,844 standard cells) and the feed-point comparison passed, and
 each of the five fails on its bad input.
+
+The routed layout of this run is the picture of route-2 (``route-2.png``):
+the clone's image after detailed routing is byte for byte the same.
+
+.. image:: route-2.png

@@ -68,3 +68,9 @@ layout check (13 items, with its five cases), scan shift through all 16
 chains, four-state reset check, GDS layers, SLVT share, and the feed points
 equal to the committed ``signoff/power_sources.toml``; each of the five own
 scripts failed on its bad input.
+
+.. image:: signoff-2.png
+
+The final layout of this run after fill (``build/flow/reports/final.png``):
+fill cells grey, the placed cells in their unit colours, SRAMs blue, the
+keep-out red.
