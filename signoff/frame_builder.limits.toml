@@ -116,3 +116,15 @@ min = 3100
 [[goal]]
 figure = "bench_request_latency_cycles"
 max = 69
+
+# outline fixed at RTL freeze: 223.56 x 186.30 um die, 1.2:1, from 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 41649
+max = 41650
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.199
+max = 1.201
