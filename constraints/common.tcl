@@ -43,10 +43,13 @@ if {$constraint_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
-# Shift timing holds every chain in shift and the resets on their ports.
+# Shift timing holds every chain in shift. The tester keeps both resets
+# deasserted through shift (scan protocol), so they are constants here.
 if {$shift_mode} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports rst_n]
+  set_case_analysis 1 [get_ports presetn]
 }
 
 # drivers and loads
@@ -146,9 +149,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # asynchronous resets
 # rst_n and presetn assert asynchronously and are released through two-flop
 # synchronizers. Their paths are bounded by one period of their own clock, and
-# removal is not checked because the release is synchronized again. In shift
-# the ports drive the resets directly and are timed as ordinary inputs.
-if {$constraint_mode eq "func"} {
+# removal is not checked because the release is synchronized again. The flow
+# uses the same bounds, since both ports are constant in shift.
+if {$constraint_mode eq "func" || $constraint_mode eq "flow"} {
   # rst_n: asynchronous assertion, release resynchronized
   set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
   # rst_n: no removal check on an asynchronous release
@@ -161,10 +164,9 @@ if {$constraint_mode eq "func"} {
 
 # test controls in the flow
 # The flow leaves scan_en and test_mode free so that shift paths get hold
-# repair. These ports and rst_n, which reaches the registers directly only in
-# test mode, change only under the 10 ns shift clocks, so their paths in either
-# domain are bounded by the shift period and keep their hold checks.
+# repair. Both change only under the 10 ns shift clocks, so their paths in
+# either domain are bounded by the shift period and keep their hold checks.
 if {$constraint_mode eq "flow"} {
-  # scan_en, test_mode, rst_n: switched only at the shift rate
-  set_max_delay 10000 -from [get_ports {scan_en test_mode rst_n}]
+  # scan_en, test_mode: switched only at the shift rate
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 }

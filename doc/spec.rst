@@ -385,7 +385,9 @@ while its domain is in reset, and ``scan_en`` opens it in scan shift.
 Scan uses 16 chains: chains 0 to 14 on ``clk`` and chain 15 on ``pclk``. The
 first two flops of each reset synchronizer are left out. Mode ``func`` has
 ``scan_en`` and ``test_mode`` at 0, and mode ``shift`` has both at 1 with both
-clocks at 10 ns.
+clocks at 10 ns. The tester holds ``rst_n`` and ``presetn`` high (deasserted)
+from before the first shift edge until the last, so neither reset is timed in
+shift.
 
 Floorplan
 ---------

@@ -64,24 +64,61 @@ foreach layer [layers_up_to M7] {
   odb::dbObstruction_create $block $layer [um $keepout_x0] 0 [um $keepout_x1] [um $keepout_y1]
 }
 
-# rows are cut around the keep-out, so no rail or tap is drawn inside it
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < [um $keepout_y1]} {
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    set name [$row getName]
-    set origin_y [$box yMin]
-    set orient [$row getOrient]
-    set row_x0 [$box xMin]
-    set row_x1 [$box xMax]
-    odb::dbRow_destroy $row
-    set west_sites [expr {([um $keepout_x0] - $row_x0) / $site_width}]
-    set east_x0 [expr {$row_x0 + int(ceil(double([um $keepout_x1] - $row_x0) / $site_width)) * $site_width}]
-    set east_sites [expr {($row_x1 - $east_x0) / $site_width}]
-    odb::dbRow_create $block ${name}_west $site $row_x0 $origin_y $orient HORIZONTAL $west_sites $site_width
-    odb::dbRow_create $block ${name}_east $site $east_x0 $origin_y $orient HORIZONTAL $east_sites $site_width
+# strap phase
+# The M1 rails (18 nm wide) are fed only through the via stacks under the M7
+# fingers, one cluster of five for each net every 10.8 um. A rail that ends at
+# a macro halo or the keep-out far from its last cluster hangs unfed, and its
+# drop grows with the square of that length. Macros are therefore shifted by
+# up to half a cluster pitch so that their row ends fall near both nets'
+# fingers, and row ends still farther out are cut back.
+set rail_reach 3.5
+set vdd_fingers {}
+set vss_fingers {}
+for {set pair 0} {2.16 + $pair * 10.8 < $die_width} {incr pair} {
+  foreach offset {-1.6 -0.8 0 0.8 1.6} {
+    lappend vdd_fingers [expr {2.16 + $pair * 10.8 + $offset}]
+    lappend vss_fingers [expr {7.56 + $pair * 10.8 + $offset}]
   }
+}
+
+# unfed length of a rail that ends at x (west of it) or starts at x (east)
+proc rail_overhang {x side} {
+  set worst 0.0
+  foreach list [list $::vdd_fingers $::vss_fingers] {
+    set gap 1e9
+    foreach finger $list {
+      if {$side eq "end" && $finger <= $x} {
+        set gap [expr {min($gap, $x - $finger)}]
+      } elseif {$side eq "start" && $finger >= $x} {
+        set gap [expr {min($gap, $finger - $x)}]
+      }
+    }
+    set worst [expr {max($worst, $gap)}]
+  }
+  return $worst
+}
+
+# the shift within half a cluster pitch that leaves the least rail unfed at
+# the halo edges of a macro group; spans are the group's macros relative to x
+proc aligned_x {x spans} {
+  global halo
+  set best_cost 1e9
+  set best $x
+  for {set step -50} {$step <= 50} {incr step} {
+    set candidate [expr {$x + $step * 0.054}]
+    set cost 0.0
+    foreach span $spans {
+      lassign $span left right
+      set end [rail_overhang [expr {$candidate + $left - $halo}] end]
+      set start [rail_overhang [expr {$candidate + $right + $halo}] start]
+      set cost [expr {$cost + max(0.0, $end - $::rail_reach) + max(0.0, $start - $::rail_reach) + 0.01 * abs($step)}]
+    }
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $candidate
+    }
+  }
+  return $best
 }
 
 # macros
@@ -123,21 +160,23 @@ proc put {inst x y orient} {
 # Every SRAM has its pins on the west side in R0, so R0 faces west and MY faces
 # east. The stager pair faces its own logic in the channel between them.
 set stager_channel [expr {0.13 * $die_width}]
-set stager_x0 [expr {0.13 * $die_width}]
-set stager_x1 [expr {$stager_x0 + $sram_width + $stager_channel}]
+set stager_x0 [aligned_x [expr {0.13 * $die_width}] [list [list 0 $sram_width]]]
+set stager_x1 [aligned_x [expr {$stager_x0 + $sram_width + $stager_channel}] \
+  [list [list 0 [expr {2 * $sram_width + $halo}]]]]
 put [lindex $stager 0] $stager_x0 [expr {$core_y1 - $sram_height}] MY
 put [lindex $stager 1] $stager_x1 [expr {$core_y1 - $sram_height}] R0
 
-# Block buffers stand east of the stager column and face their encoders. The
-# lane 1 buffer sits above the keep-out, clear of its south pins.
+# Block buffers stand east of the stager column and face their encoders. Both
+# sit at the top of that column, because the straps above the keep-out get no
+# feed from the south edge and the buffers draw the most current per area.
 set buffer_x [expr {$stager_x1 + $sram_width + $halo}]
 set core_height [expr {$core_y1 - $core_y0}]
-put [lindex $buffers 0] $buffer_x [expr {$core_y0 + 0.7 * $core_height - $buffer_height / 2}] MY
-put [lindex $buffers 1] $buffer_x [expr {max($core_y0 + 0.3 * $core_height - $buffer_height / 2, $keepout_y1 + 10.0)}] MY
+put [lindex $buffers 0] $buffer_x [expr {$core_y1 - $buffer_height}] MY
+put [lindex $buffers 1] $buffer_x [expr {$core_y1 - 2 * $buffer_height - $halo}] MY
 
 # Interleaver column. The pair is pushed to the top, which leaves the rest of
 # the height as a channel under it where the clock enters.
-set column_x [expr {0.6 * $die_width}]
+set column_x [aligned_x [expr {0.6 * $die_width}] [list [list 0 $sram_width]]]
 set column_raise [expr {min(16.2, $core_height - 2 * $sram_height - 2 * $halo)}]
 if {$column_raise < 3 * $halo} {
   set column_raise 0.0
@@ -185,7 +224,67 @@ foreach box $obstacles {
   }
 }
 
-# taps, with rows cut around the macro halos
+# rows
+# Rows are cut around the keep-out and the macro halos, then each row end is
+# pulled in until both rails reach a finger within rail_reach.
+set row_obstacles [list [list [um $keepout_x0] 0 [um $keepout_x1] [um $keepout_y1]]]
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend row_obstacles [list [expr {[$box xMin] - [um $halo]}] [expr {[$box yMin] - [um $halo]}] \
+    [expr {[$box xMax] + [um $halo]}] [expr {[$box yMax] + [um $halo]}]]
+}
+set trimmed 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set row_y0 [$box yMin]
+  set row_y1 [$box yMax]
+  set cuts {}
+  foreach obstacle $row_obstacles {
+    lassign $obstacle x0 y0 x1 y1
+    if {$y0 < $row_y1 && $y1 > $row_y0} {
+      lappend cuts [list $x0 $x1]
+    }
+  }
+  set segments {}
+  set start [$box xMin]
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut x0 x1
+    if {$x0 > $start} {
+      lappend segments [list $start $x0]
+    }
+    set start [expr {max($start, $x1)}]
+  }
+  if {$start < [$box xMax]} {
+    lappend segments [list $start [$box xMax]]
+  }
+  odb::dbRow_destroy $row
+  set index 0
+  foreach segment $segments {
+    lassign $segment x0 x1
+    set x0 [expr {[$box xMin] + int(ceil(double($x0 - [$box xMin]) / $site_width)) * $site_width}]
+    set x1 [expr {[$box xMin] + int(floor(double($x1 - [$box xMin]) / $site_width)) * $site_width}]
+    set length [expr {$x1 - $x0}]
+    while {$x0 < $x1 && [rail_overhang [to_um $x0] start] > $rail_reach} {
+      incr x0 $site_width
+    }
+    while {$x1 > $x0 && [rail_overhang [to_um $x1] end] > $rail_reach} {
+      incr x1 -$site_width
+    }
+    set trimmed [expr {$trimmed + [to_um [expr {$length - ($x1 - $x0)}]] * [to_um [expr {$row_y1 - $row_y0}]]}]
+    set sites [expr {($x1 - $x0) / $site_width}]
+    if {$sites >= 20} {
+      odb::dbRow_create $block ${name}_$index $site $x0 $row_y0 $orient HORIZONTAL $sites $site_width
+      incr index
+    }
+  }
+}
+puts [format "floorplan: %.1f um2 of row cut back to keep rails within %.1f um of a finger" $trimmed $rail_reach]
+
+# taps
 set ::env(MACRO_ROWS_HALO_X) $halo
 set ::env(MACRO_ROWS_HALO_Y) $halo
 if {![info exists ::env(TAP_CELL_NAME)]} {

@@ -129,6 +129,49 @@ if {[info exists doomed]} {
 }
 puts "pdn: $removed stack V6 arrays removed under mesh vias"
 
+# The router spaces its V1 cuts from a rail stack's V1 by the technology's
+# rule, which is shorter than the deck's 30 nm corner-to-corner spacing
+# (V1.S.3). A V1 obstruction 30 nm wider than each stack's cuts keeps the
+# router's cuts out of that corner.
+proc merge_box {box other} {
+  if {$box eq ""} {
+    return $other
+  }
+  lassign $box x0 y0 x1 y1
+  lassign $other ox0 oy0 ox1 oy1
+  return [list [expr {min($x0, $ox0)}] [expr {min($y0, $oy0)}] [expr {max($x1, $ox1)}] [expr {max($y1, $oy1)}]]
+}
+
+set margin [um 0.030]
+set v1 [[ord::get_db_tech] findLayer V1]
+set blocked 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [via_layers $box] ne {M1 M2}} {
+        continue
+      }
+      set via [$box getBlockVia]
+      set cuts [expr {$via eq "NULL" ? [[$box getTechVia] getBoxes] : [$via getBoxes]}]
+      lassign [$box getViaXY] x y
+      set extent {}
+      foreach cut $cuts {
+        if {[$cut getTechLayer] eq $v1} {
+          set extent [merge_box $extent [list [$cut xMin] [$cut yMin] [$cut xMax] [$cut yMax]]]
+        }
+      }
+      if {$extent eq ""} {
+        continue
+      }
+      lassign $extent x0 y0 x1 y1
+      odb::dbObstruction_create $block $v1 [expr {$x + $x0 - $margin}] [expr {$y + $y0 - $margin}] \
+        [expr {$x + $x1 + $margin}] [expr {$y + $y1 + $margin}]
+      incr blocked
+    }
+  }
+}
+puts "pdn: $blocked V1 obstructions around rail stack cuts"
+
 # every supply must reach the straps
 set unconnected 0
 foreach inst [$block getInsts] {

@@ -8,6 +8,7 @@ module scan_shift_tb;
 
   logic         clk = 1'b0;
   logic         pclk = 1'b0;
+  // both resets deasserted through shift, as the scan protocol requires
   logic         rst_n = 1'b1;
   logic         presetn = 1'b1;
   logic         scan_en = 1'b1;
