@@ -149,9 +149,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # asynchronous resets
 # rst_n and presetn assert asynchronously and are released through two-flop
 # synchronizers. Their paths are bounded by one period of their own clock, and
-# removal is not checked because the release is synchronized again. The flow
-# uses the same bounds, since both ports are constant in shift.
-if {$constraint_mode eq "func" || $constraint_mode eq "flow"} {
+# removal is not checked because the release is synchronized again.
+if {$constraint_mode eq "func"} {
   # rst_n: asynchronous assertion, release resynchronized
   set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
   # rst_n: no removal check on an asynchronous release
@@ -164,9 +163,13 @@ if {$constraint_mode eq "func" || $constraint_mode eq "flow"} {
 
 # test controls in the flow
 # The flow leaves scan_en and test_mode free so that shift paths get hold
-# repair. Both change only under the 10 ns shift clocks, so their paths in
-# either domain are bounded by the shift period and keep their hold checks.
+# repair. These ports and rst_n, which reaches the registers directly only in
+# test mode, change only under the 10 ns shift clocks, so their paths in either
+# domain are bounded by the shift period. rst_n has no hold check, because it
+# is held deasserted through shift and its release is resynchronized in func.
 if {$constraint_mode eq "flow"} {
-  # scan_en, test_mode: switched only at the shift rate
-  set_max_delay 10000 -from [get_ports {scan_en test_mode}]
+  # scan_en, test_mode, rst_n: switched only at the shift rate
+  set_max_delay 10000 -from [get_ports {scan_en test_mode rst_n}]
+  # rst_n: constant in shift, resynchronized in func
+  set_false_path -hold -from [get_ports rst_n]
 }
