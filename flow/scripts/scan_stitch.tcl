@@ -154,6 +154,25 @@ for {set chain 0} {$chain < 16} {incr chain} {
   $scan_out connect $net
 }
 
+# Cells and nets go through the timing engine's own edits. Destroyed in the
+# database alone, they left graph vertices behind, and the repair that follows
+# in the placement stage crashed on one (signal 11 in repair_design).
+proc remove_net {net} {
+  set name [$net getName]
+  delete_net $name
+  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+    error "scan_stitch: net $name was not removed"
+  }
+}
+
+proc remove_instance {inst} {
+  set name [$inst getName]
+  delete_instance $name
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    error "scan_stitch: instance $name was not removed"
+  }
+}
+
 # tie cells and buffers left without a load
 foreach net [dict values $tie_nets] {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -169,7 +188,7 @@ foreach net [dict values $tie_nets] {
     if {$loads > 0} {
       break
     }
-    odb::dbNet_destroy $net
+    remove_net $net
     set net "NULL"
     if {$driver ne "NULL" && [regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
       set input "NULL"
@@ -178,7 +197,7 @@ foreach net [dict values $tie_nets] {
           set input [$iterm getNet]
         }
       }
-      odb::dbInst_destroy $driver
+      remove_instance $driver
       set net $input
     }
   }
