@@ -9,8 +9,21 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
 # global placement, then the chains by location
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
-source $::env(SCRIPTS_DIR)/scan_stitch.tcl
+# The stitch's edits leave stale drivers in the timing engine, and the
+# repair_design that follows crashed on one (signal 11). The rest of the stage
+# therefore runs in a new session on the stitched database.
+if {![info exists ::env(PLACE_STITCHED)]} {
+  global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+  source $::env(SCRIPTS_DIR)/scan_stitch.tcl
+
+  set stitched [file rootname $::env(OUTPUT_DB)]_stitched.odb
+  write_db $stitched
+  set ::env(PLACE_STITCHED) 1
+  set ::env(INPUT_DB) $stitched
+  exec openroad -exit -no_init -threads $::env(FLOW_THREADS) $::env(SCRIPTS_DIR)/place.tcl >@ stdout 2>@ stderr
+  file delete $stitched
+  exit
+}
 
 # repair at both corners
 estimate_parasitics -placement
