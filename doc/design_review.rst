@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. A second reading of the plan found five
-more cases (rows 16 to 20). Each finding, its fix and the test or run that
+more cases (rows 16 to 20), and layout closure four more (rows 21 to 24). Each finding, its fix and the test or run that
 covers it are listed below. Test names are runs of the top-level testbench
 (``tb/README.rst``) unless stated otherwise.
 
@@ -120,3 +120,23 @@ Findings
      - serious
      - The frame ends at the symbol where the loop stops. The symbol count is in the descriptor and the response.
      - run ``test=requests`` (64 symbols, demand 1, rate 1/2: 1 symbol, pad 12,160)
+   * - 21
+     - The 18 nm M1 rails are fed only under the M7 fingers, one group of each net every 10.8 um. A row that ends at an SRAM halo or the keep-out up to 6.9 um beyond the last finger of one net leaves that rail end unfed, and 13.7 of the 35.5 mV at the worst cell came from it.
+     - serious
+     - Macros are shifted by up to 2.7 um so that their row ends fall near both nets' fingers, and row ends more than 3.5 um beyond the last finger of either net are cut back.
+     - drop split of run drop-1; sign-off drop of run close-1
+   * - 22
+     - The keep-out cuts the M7 straps above it off the south edge, and the lane 1 block buffer, the SRAM with the highest current per area, drew its supply from the north edge 130 um away.
+     - serious
+     - Both block buffers stand at the top of their column.
+     - run drop-1 (SRAM-only probe 18.6 to 15.4 mV); run close-1
+   * - 23
+     - The router spaces its V1 cuts from a rail stack's V1 by the technology's rule, shorter than the deck's 30 nm corner-to-corner spacing (V1.S.3).
+     - minor
+     - A V1 obstruction 30 nm wider than each rail stack's cuts.
+     - sign-off ``drc`` and the kit's deck over the whole GDS, run close-1
+   * - 24
+     - The flow kept ``rst_n``'s hold check for test mode, its repair put a delay cell before the reset synchronizer, and that cell broke the one-period recovery bound in func by 10 ps.
+     - minor
+     - The scan protocol holds ``rst_n`` and ``presetn`` deasserted through shift. Shift timing takes them as constants and the flow drops ``rst_n``'s hold check, so no delay cell is placed.
+     - scan shift simulation (resets held high); sign-off ``slack``, run close-1

@@ -76,6 +76,27 @@ SRAM supply bars (1.8 mV) and V6 (0.1 mV) matter little. The block buffers'
 own drop is nearly all mesh. Making the M1 rails ideal also turns them into a
 horizontal mesh, which is why that case lowers the buffers too.
 
+The drop at each corner, from ``signoff run signoff/drop_ss.toml`` and
+``drop_ff.toml`` (``--only power,ir``, files pointed at pdn-2's database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - VDD
+     - VSS
+   * - TT (run pdn-2)
+     - 5.07% (35.5 mV of 0.70 V)
+     - 3.87% (27.1 mV)
+   * - SS
+     - 5.48% (34.5 mV of 0.63 V)
+     - 4.24% (26.7 mV)
+   * - FF
+     - 5.03% (38.7 mV of 0.77 V)
+     - 3.85% (29.7 mV)
+
+SS is the worst in per cent: it draws 65.6 mW from 0.63 V (104 mA), against 68.5 mW from 0.70 V (98 mA) at TT.
+
 Ideas ranked on the placed floorplan
 ------------------------------------
 
