@@ -64,12 +64,16 @@ power-sources: $(FLOW_RESULTS)/6_final.gds
 	       echo "  $(FLOW_RESULTS)/reports/power_sources.toml over it and commit"; exit 1; }
 	@echo "power-sources: $(POWER_SOURCES) matches the final layout"
 
-# the floorplan, scan and strap checks of CI and the own scripts, on the routed layout
+# the floorplan, scan and strap checks of CI and the own scripts, on the routed
+# layout, then the hand-off views and their checks
 routed-checks: $(FLOW_RESULTS)/6_final.gds
 	@failed=""; \
 	tests/cases/layout/run.sh $(FINAL_DB) || failed="$$failed layout-cases"; \
 	$(MAKE) --no-print-directory own-checks CHECKS_DB=$(FINAL_DB) || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory check-cases || failed="$$failed check-cases"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory check-abstract CHECKS_VIEWS=$(VIEWS_DIR) || failed="$$failed check-abstract"; \
+	$(MAKE) --no-print-directory check-model CHECKS_VIEWS=$(VIEWS_DIR) || failed="$$failed check-model"; \
+	$(MAKE) --no-print-directory check-cases CHECKS_VIEWS=$(VIEWS_DIR) || failed="$$failed check-cases"; \
 	if [ -n "$$failed" ]; then echo "routed-checks: FAIL$$failed"; exit 1; fi; \
 	echo "routed-checks: pass"
 

@@ -41,6 +41,7 @@ STAGE_ENV := \
   MACRO_NAMES="$(MACRO_NAMES)" \
   LIB_FILES="$(strip $(call corner_libs,SS) $(MACRO_LIBS))" \
   FAST_LIB_FILES="$(strip $(call corner_libs,FF) $(MACRO_LIBS))" \
+  TYPICAL_LIB_FILES="$(strip $(call corner_libs,TT) $(MACRO_LIBS))" \
   SDC_FILE=$(FLOW_SDC) \
   RESULTS_DIR=$(FLOW_RESULTS) \
   REPORTS_DIR=$(FLOW_RESULTS)/reports \
@@ -142,20 +143,51 @@ $(FLOW_RESULTS)/6_final.gds: $(HASH_DIR)/gds.sha
 	@grep '^gds:' $(FLOW_RESULTS)/logs/gds.log
 
 # hand-off views
-# The first session writes the abstract, netlist, constraints and parasitics,
-# and each timing model has a session of its own.
-$(eval $(call stage,views,6_final.odb,views/frame_builder.spef,,views,VIEW_CORNER=all))
-$(eval $(call stage,views_slow,6_final.odb,views/frame_builder_slow.lib,,views,VIEW_CORNER=slow))
-$(eval $(call stage,views_fast,6_final.odb,views/frame_builder_fast.lib,,views,VIEW_CORNER=fast))
-$(FLOW_RESULTS)/views/frame_builder_slow.lib $(FLOW_RESULTS)/views/frame_builder_fast.lib: \
-  $(FLOW_RESULTS)/views/frame_builder.spef
+# The first session writes the netlist, the parasitics of each corner and the
+# abstract; each mode's constraints and each corner's timing model have a
+# session of their own.
+VIEWS_DIR := $(FLOW_RESULTS)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_TEXTS := frame_builder.lef $(foreach mode,$(VIEW_MODES),frame_builder_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),frame_builder_$(corner).lib)
+COMMITTED_VIEWS := $(REPO_ROOT)/views
+
+$(eval $(call stage,views,6_final.odb,views/frame_builder.lef,,views,VIEW=layout))
+$(foreach mode,$(VIEW_MODES),$(eval $(call stage,views_$(mode),6_final.odb,views/frame_builder_$(mode).sdc,,views,VIEW=$(mode))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call stage,views_$(corner),6_final.odb,views/frame_builder_$(corner).lib,,views,VIEW=$(corner))))
+$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/frame_builder_$(mode).sdc): $(VIEWS_DIR)/frame_builder.lef
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/frame_builder_$(corner).lib): $(VIEWS_DIR)/frame_builder_func.sdc
+
+$(VIEWS_DIR)/frame_builder.gds: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $@
+	cp $< $@.part
+	@$(STAGE_ENV) $(PYTHON_EXE) $(REPO_ROOT)/scripts/check_gds_layers.py $@.part || { rm -f $@.part; exit 1; }
+	mv $@.part $@
+
+# committed text views
+# views-compare fails when a committed view differs from the one just built;
+# views-copy puts the built ones under views/ for review and commit.
+.PHONY: views-compare views-copy
+views-compare: views
+	@differ=""; \
+	for name in $(VIEW_TEXTS); do \
+	  cmp -s $(VIEWS_DIR)/$$name $(COMMITTED_VIEWS)/$$name || differ="$$differ $$name"; \
+	done; \
+	if [ -n "$$differ" ]; then echo "views-compare: FAIL differ from $(VIEWS_DIR):$$differ"; exit 1; fi; \
+	echo "views-compare: views/ matches $(VIEWS_DIR)"
+
+views-copy: views
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(foreach name,$(VIEW_TEXTS),$(VIEWS_DIR)/$(name)) $(COMMITTED_VIEWS)/
 
 floorplan: $(FLOW_RESULTS)/2_3_pdn.odb
 place: $(FLOW_RESULTS)/3_2_scan_stitch.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_2_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
-views: $(FLOW_RESULTS)/views/frame_builder_slow.lib $(FLOW_RESULTS)/views/frame_builder_fast.lib
+views: $(VIEWS_DIR)/frame_builder.gds $(foreach name,$(VIEW_TEXTS),$(VIEWS_DIR)/$(name))
 
 clean-flow:
 	rm -rf $(FLOW_RESULTS)

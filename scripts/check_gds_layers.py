@@ -28,7 +28,8 @@ def main():
     gds = sys.argv[1] if len(sys.argv) > 1 else os.path.join(root, 'build/flow/6_final.gds')
     flow_home = os.environ.get('FLOW_HOME', '/opt/orfs/flow')
     stock = os.path.join(flow_home, 'platforms/asap7/KLayout/asap7.lyt')
-    derived = os.path.join(root, 'build/platform/asap7_m7/KLayout/asap7.lyt')
+    platform = os.environ.get('PLATFORM_DIR', os.path.join(root, 'build/platform/asap7_m7'))
+    derived = os.path.join(platform, 'KLayout/asap7.lyt')
 
     try:
         import klayout.db as db

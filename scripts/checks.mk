@@ -6,12 +6,14 @@ CHECKS_GDS ?= $(CHECKS_FLOW_DIR)/6_final.gds
 PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_ENV := FLOW_HOME=$(FLOW_HOME)
+CHECKS_VIEWS ?= $(CHECKS_FLOW_DIR)/views
+MODEL_LIBS := MODEL_LIBS_SS="$(call corner_libs,SS) $(MACRO_LIBS)" MODEL_LIBS_FF="$(call corner_libs,FF) $(MACRO_LIBS)"
 
 # the routed database once it exists, else the placed one
 checks_db = $(or $(CHECKS_DB),$$(if [ -f $(CHECKS_FLOW_DIR)/6_final.odb ]; then echo $(CHECKS_FLOW_DIR)/6_final.odb; \
   else echo $(CHECKS_FLOW_DIR)/3_2_scan_stitch.odb; fi))
 
-.PHONY: own-checks check-scan check-x check-gds check-slvt check-cases
+.PHONY: own-checks check-scan check-x check-gds check-slvt check-abstract check-model check-cases
 
 # all four run, whatever fails first
 own-checks:
@@ -33,6 +35,14 @@ check-gds:
 
 check-slvt:
 	SLVT_DB=$(checks_db) openroad -exit -no_init $(REPO_ROOT)/scripts/check_slvt_share.tcl
+
+# hand-off views, once the routed layout has them
+check-abstract:
+	$(PYTHON_EXE) $(REPO_ROOT)/scripts/check_abstract.py $(CHECKS_VIEWS)/frame_builder.lef $(CHECKS_VIEWS)/frame_builder.v \
+	  $(foreach corner,SS TT FF,$(CHECKS_VIEWS)/frame_builder_$(corner).lib)
+
+check-model:
+	$(MODEL_LIBS) MODEL_WORK=$(CHECKS_DIR)/timing_model $(REPO_ROOT)/scripts/check_timing_model.sh $(CHECKS_VIEWS)
 
 # each script on its bad input, which must fail for the reason given
 CASES_DIR := $(CHECKS_DIR)/cases
@@ -68,4 +78,13 @@ check-cases:
 	  $(REPO_ROOT)/tests/cases/power_sources_cut.tcl > $(CASES_DIR)/power_sources_cut.make.log 2>&1 \
 	  || { echo "check-cases: no cut database, see $(CASES_DIR)/power_sources_cut.make.log"; exit 1; }
 	@$(call expect_failure,power_sources_cut,INPUT_DB=$(CASES_DIR)/power_sources_cut.odb SOURCES_OUT=$(CASES_DIR)/power_sources_cut.toml openroad -exit -no_init $(REPO_ROOT)/scripts/power_sources.tcl,VDD has no strap end on the west edge)
-	@echo "check-cases: all five checks fail on their bad inputs"
+	@mkdir -p $(CASES_DIR)/abstract
+	@$(PYTHON_EXE) $(REPO_ROOT)/tests/cases/abstract_shifted_strap.py $(CHECKS_VIEWS)/frame_builder.lef $(CASES_DIR)/abstract/frame_builder.lef \
+	  > $(CASES_DIR)/abstract_shifted_strap.make.log 2>&1 \
+	  || { echo "check-cases: no shifted abstract, see $(CASES_DIR)/abstract_shifted_strap.make.log"; exit 1; }
+	@$(call expect_failure,abstract_shifted_strap,$(PYTHON_EXE) $(REPO_ROOT)/scripts/check_abstract.py $(CASES_DIR)/abstract/frame_builder.lef $(CHECKS_VIEWS)/frame_builder.v $(CHECKS_VIEWS)/frame_builder_SS.lib,VDD pin on M7 at x [0-9.]* to [0-9.]* is off the strap pattern)
+	@$(PYTHON_EXE) $(REPO_ROOT)/tests/cases/model_slow_input.py $(CHECKS_VIEWS)/frame_builder_SS.lib $(CASES_DIR)/model_slow_input.lib \
+	  > $(CASES_DIR)/model_slow_input.make.log 2>&1 \
+	  || { echo "check-cases: no altered model, see $(CASES_DIR)/model_slow_input.make.log"; exit 1; }
+	@$(call expect_failure,model_slow_input,$(MODEL_LIBS) MODEL_WORK=$(CASES_DIR)/timing_model $(REPO_ROOT)/scripts/check_timing_model.sh $(CHECKS_VIEWS) $(CASES_DIR)/model_slow_input.lib,req_valid input .*FAIL)
+	@echo "check-cases: all seven checks fail on their bad inputs"
