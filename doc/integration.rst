@@ -1,0 +1,576 @@
+Frame builder integration
+=========================
+
+``frame_builder`` is the transmit frame builder shared by the eight line ports
+of a powerline head-end. It stages 512-byte MAC segments into 520-byte PHY
+blocks with a CRC-32, turbo-encodes and interleaves them in two encoder lanes,
+and loads the coded bits onto the symbols of each port's two MIMO streams by
+tone map, answering the MAC's frame requests through a capacity unit. The
+block is hardened as one flat level in ASAP7 on the seven-layer stack (M1 to
+M7). Its core runs on ``clk`` at 1.0 GHz and its APB slave on ``pclk`` at
+100 MHz. The routed layout holds 58,873 placed cells and eight SRAMs (run
+signoff-2), and it is placed and connected at the chip level as it stands. The
+function behind the ports is in the Frame builder specification, and the
+ports, fields and registers are in the Frame builder interface.
+
+Placement
+---------
+
+The die is 223.56 x 186.30 um, and its lower-left corner is the block's
+origin. The block is placed in R0 only. The keep-out and the pin edges below
+are referred to that corner as drawn, and a mirrored or rotated block would
+move the keep-out off the monitor and put the mapper pins on the wrong edge.
+
+The M7 straps of the block lie on the chip's strap pattern. The VDD strap
+centre lines stand at x = 2.16 + 10.8k um from the block's origin, and each VSS
+centre line is 5.4 um further east. When the chip's VDD centre lines stand
+at 2.16 + 10.8n um from the chip's origin, the block's origin must therefore
+lie on a 10.8 um grid in x, counted from the chip's origin. The die width is
+not a multiple of 10.8 um, so the east edge (223.56 um) falls on a VSS centre
+line. Inside the outline only the westmost finger of that strap (x = 221.96 um)
+is drawn.
+
+The M6 straps have VDD centre lines at y = 2.43 + 10.8k um and VSS centre lines
+at y = 7.56 + 10.8k um. Where the chip's M6 straps are to meet the block's at
+the east and west edges, the block's origin must put these lines on the
+chip's M6 pattern in y as well.
+
+Signals inside the block use M2 to M7, which is the whole stack above the
+rails, so the block leaves no layer free for chip wires across it.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The rows carry M1 rails,
+which reach M7 through short via stacks. The block's supply connections are
+the ends of its straps on the edges, where the chip's straps meet them, and
+the drop analysis feeds the grid there only. No M6 or M7 shape may be wider
+than 0.64 um in this technology, so each strap is a group of fingers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch of a pair
+     - Centre lines (from the origin)
+     - Fingers
+     - Share of the layer
+     - Fed at
+   * - M7
+     - north to south
+     - 10.8 um
+     - VDD x = 2.16 + 10.8k um, VSS x = 7.56 + 10.8k um
+     - five 0.544 um fingers, 0.8 um apart (2.72 um of metal)
+     - 50%
+     - north and south ends
+   * - M6
+     - east to west
+     - 10.8 um
+     - VDD y = 2.43 + 10.8k um, VSS y = 7.56 + 10.8k um
+     - five 0.288 um fingers, 1.08 um apart, each on a rail of its own net
+     - 27%
+     - east and west ends
+
+Five M7 fingers leave 1.66 um for signals between a VDD and a VSS strap.
+Straps stop at the keep-out, and M6 straps also stop at the SRAM halos, so
+some straps reach only one of their edges. The feed points of the drop
+analysis are the finger ends on the edges, one on each finger's centre line
+0.5 um inside the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - North (M7)
+     - South (M7)
+     - East (M6)
+     - West (M6)
+   * - ``VDD``
+     - 104
+     - 92
+     - 6
+     - 86
+   * - ``VSS``
+     - 100
+     - 90
+     - 5
+     - 84
+
+At the south edge the VDD straps at x = 99.36 and 110.16 um and the VSS straps
+at x = 93.96 and 104.76 um end at the keep-out, and the VDD strap at 88.56 um
+loses its two eastern fingers there. These straps are fed from the north only.
+At the east edge the tone-map SRAMs stand against the core edge, so the M6
+ends lie only in the gap between them, from y = 87.75 to 98.55 um. That gap
+also holds the mapper pins.
+
+The block was analysed at 68.5 mW at TT (runs signoff-2 and pdn-2), of which
+the SRAMs take 48.4 mW, the clock 9.7 mW and leakage 1.2 mW (run signoff-2).
+The limit is 2.5% of the supply per rail, taken as the block's share alone.
+The drop is measured from the strap ends, so the chip's drop up to those ends
+comes on top of it. The table gives the static drop of the routed layout with
+five M7 fingers, measured before its ECO stage. Cells that read
+see runs/<run> have no measured figure yet and will name the run that
+measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - Left of the 2.5% share
+     - Run
+   * - TT
+     - 5.07% (35.5 mV)
+     - 3.87% (27.1 mV)
+     - none, 2.57 points over on ``VDD`` and 1.37 on ``VSS``
+     - pdn-2
+   * - SS
+     - see runs/<run>
+     - see runs/<run>
+     - see runs/<run>
+     - see runs/<run>
+   * - FF
+     - see runs/<run>
+     - see runs/<run>
+     - see runs/<run>
+     - see runs/<run>
+
+The worst ``VDD`` drop lies between the middle SRAMs, near (112.9, 77.0) um,
+and the worst ``VSS`` drop at a clock buffer near (131.4, 97.2) um. As
+measured, the block exceeds its 2.5% share on both rails.
+
+Keep-out
+--------
+
+A 24 x 24 um area on the south edge is kept free for the chip's process and
+temperature monitor. Its west side is at 40% of the die width, so it spans
+x = 89.424 to 113.424 um and y = 0 to 24 um. The block draws nothing there on
+any layer. It holds a placement blockage, obstructions on M1 to M7 and on
+the cut layers, and no rows, rails, taps or straps. No pin stands on the
+south edge within the keep-out.
+
+Pins
+----
+
+Signal pins stand on the die edge at a pitch of at least 0.192 um. North
+and south pins are on M5 and east and west pins on M4. No signal pin is on M6,
+where the M6 straps run to the east and west edges. The positions below are
+pin centres along the edge, from the routed database of run pdn-2, and the
+abstract gives each pin's shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Layer
+     - Count
+     - Position along the edge (um)
+   * - ``seg_*``
+     - north
+     - M5
+     - 166
+     - x 59.87 to 91.55
+   * - ``tm_*``
+     - north
+     - M5
+     - 154
+     - x 150.88 to 180.25
+   * - ``map_*``
+     - east
+     - M4
+     - 87
+     - y 84.83 to 101.34
+   * - ``req_*``
+     - west
+     - M4
+     - 66
+     - y 77.15 to 181.79
+   * - ``rsp_*``
+     - west
+     - M4
+     - 66
+     - y 77.53 to 108.64
+   * - ``apb_*``
+     - west
+     - M4
+     - 81
+     - y 76.76 to 185.44
+   * - ``pclk``
+     - west
+     - M4
+     - 1
+     - y 101.92
+   * - ``presetn``
+     - west
+     - M4
+     - 1
+     - y 78.30
+   * - ``scan_in``
+     - south
+     - M5
+     - 16
+     - x 6.11 to 8.99
+   * - ``scan_out``
+     - south
+     - M5
+     - 16
+     - x 80.99 to 84.25
+   * - ``scan_en``, ``test_mode``
+     - south
+     - M5
+     - 2
+     - x 82.91 and 81.18
+   * - ``clk``
+     - south
+     - M5
+     - 1
+     - x 143.44
+   * - ``rst_n``
+     - south
+     - M5
+     - 1
+     - x 145.36
+   * - ``ivl_*``
+     - south
+     - M5
+     - 32
+     - x 148.57 to 154.52
+
+The block has 690 signal pins. The north edge holds 320, the east 87, the west
+215 and the south 68. The scan pins and ``test_mode`` lie west of the
+keep-out, and ``clk``, ``rst_n`` and ``ivl_*`` east of it. ``VDD`` and
+``VSS`` connect at the strap ends given under Power. The mapper abuts the east
+edge.
+
+Clocks
+------
+
+``clk`` enters on the south edge 30 um east of the keep-out, so that its tree
+is rooted near the middle of the block, and ``pclk`` enters on the west edge.
+The two clocks are asynchronous. Each crossing between them goes through a
+synchronizer or a synchronized handshake inside the block, so the chip needs
+no phase relation between them.
+The SRAM clock pins are balanced with the register tree, so ``clk`` has a
+single balanced tree behind its pin.
+
+The port budgets count from the mean arrival of the clock at the block's
+registers. The chip's tree must therefore treat the block's clock pin as a
+sink whose insertion delay is the figure below, so that the chip's registers
+and the block's see the same edge. The timing of the block assumes a
+``BUFx2_ASAP7_75t_R`` driving each input, the clock pins included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Insertion delay at SS
+     - At TT
+     - At FF
+     - Run
+   * - ``clk``
+     - 1.0 ns (10 ns in shift)
+     - 0.360 ns
+     - 0.262 ns
+     - 0.207 ns
+     - signoff-2
+   * - ``pclk``
+     - 10 ns
+     - to be filled
+     - to be filled
+     - to be filled
+     -
+
+The ``pclk`` cells are left to be filled because no recorded run reports the
+routed ``pclk`` insertion delay. The only ``pclk`` figure on record, 83 ps at
+SS after global routing with estimated parasitics (run grt-2), comes from an
+earlier layout and a different measure, so it is not used here. The ``clk``
+figures are the arrival at the block's registers that sign-off reported on the
+layout of run signoff-2, which had three M7 fingers a strap. The layout with
+five fingers (run pdn-2) has not reported them. On the layout of signoff-2 the
+clock skew is 40 ps, registers on port paths lie within 22 ps of the mean, and
+the largest clock-pin slew inside the block is 28 ps.
+
+Port budgets
+------------
+
+Each input is captured in a flop near its pin and each output comes from a
+flop, so each port's path inside the block is short. The budget of a port is
+an external delay against the mean clock arrival at the block's registers. The
+outside share below is the most that the chip may spend before an input pin or
+after an output pin. The rest of the period is left to the block, and it
+covers the setup uncertainty (30 ps) and derates (5% on cells and nets, 10% on
+the SRAMs). The minimum external delay of each port is 0. An input from the
+chip must therefore not change before the clock edge reaches the block's
+registers, and the chip's registers must capture an output that changes just
+after that edge. The hold uncertainty is 8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, ``func``
+     - Left to the block
+     - Output load
+     - Neighbour
+   * - ``seg_*``, ``tm_*``
+     - ``clk``
+     - 550 ps
+     - 450 ps
+     - 10 fF
+     - MAC, across the die
+   * - ``req_*``, ``rsp_*``
+     - ``clk``
+     - 450 ps
+     - 550 ps
+     - 10 fF
+     - MAC scheduler
+   * - ``map_*``
+     - ``clk``
+     - 400 ps
+     - 600 ps
+     - 5 fF
+     - mapper, abutting
+   * - ``ivl_*`` (inputs)
+     - ``clk``
+     - 400 ps
+     - 600 ps
+     -
+     - beacon timing block
+   * - ``apb_*``
+     - ``pclk``
+     - 4.0 ns
+     - 6.0 ns
+     - 10 fF
+     - APB master
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 400 ps (40%)
+     - 600 ps
+     - 10 fF
+     -
+   * - ``presetn``, ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 4.0 ns (40%)
+     - 6.0 ns
+     - 10 fF
+     -
+
+In ``func``, ``scan_en`` and ``test_mode`` are held at 0. ``rst_n`` and
+``presetn`` are asynchronous there, and each is bounded by one period of its
+own clock with no removal check, because the release is synchronized again
+inside the block. In ``shift`` each port has 40% of the 10 ns period outside
+(4.0 ns), the resets are timed as ordinary inputs, and the ``map_*`` outputs
+carry the ordinary 10 fF load.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Active
+     - Held at least
+   * - ``rst_n``
+     - core, ``clk``
+     - low, asserted asynchronously
+     - four ``pclk`` periods (40 ns)
+   * - ``presetn``
+     - APB, ``pclk``
+     - low, asserted asynchronously
+     - four ``pclk`` periods (40 ns)
+
+Each reset enters a synchronizer whose first two flops are cleared at once
+and released over two clock edges, and a third plain flop follows them. The
+logic, the clock gates and the port outputs see the reset change only on a
+clock edge, at assertion as well as release. All other flops have a
+synchronous reset or none, so both clocks must run while the resets are held.
+The clock gates stay open while their domain is in reset.
+
+No order between the two resets is required, and each may be asserted alone.
+A core reset alone clears every core register, both descriptor queues, the
+stager and tone-map slots, the credit counts and the shadow and status
+registers. The ready outputs (``seg_tready``, ``tm_ready``, ``req_ready``)
+fall at the edge where the synchronized reset asserts. From the next edge
+until release, ``rsp_valid`` and ``map_valid`` are low and ``map_init`` is
+high. The credit counts restart at 0, so the mapper must flush and return its
+full depth of credits. The MAC must treat the frames in flight as lost. An
+APB access already passed to ``clk`` completes with ``apb_pslverr``, and an
+access that starts during the core reset waits with ``apb_pready`` low until
+the reset ends.
+
+An APB reset alone ends the APB access in flight. The core completes or
+ignores that access without performing it twice and keeps its state.
+
+With ``test_mode`` at 1 the reset ports drive the logic directly, bypassing
+the synchronizers.
+
+Scan and test
+-------------
+
+The block has two timed modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``pclk``
+   * - ``func``
+     - 0
+     - 0
+     - 1.0 ns
+     - 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+
+The 9,052 scan flops form 16 chains, stitched by location after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in a chain
+     - Pins
+   * - 0 to 14
+     - ``clk``
+     - 599 or 600
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+   * - 15
+     - ``pclk``
+     - 62
+     - ``scan_in[15]``, ``scan_out[15]``
+
+Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1. A
+full load or unload of the longest chain takes 600 shift cycles, which is
+6 us. ``scan_en`` opens the clock gates in shift. The first two flops of each
+reset synchronizer are not scanned. The scan flops have an inverted output, so
+the polarity of each chain depends on its length and on the inverters in its
+path, and it is traced from the netlist. The shift simulation holds ``rst_n``
+and ``presetn`` high, traces each chain's length and polarity from the
+netlist and shifts a random pattern through all 16 chains. It passed on the
+routed netlist of run signoff-2. Capture (``scan_en`` at 0 with ``test_mode``
+at 1) has no constraint mode of its own and is not timed.
+
+SRAMs
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Instances
+     - Use
+     - Power estimate each
+   * - ``fakeram_256x128``
+     - 4
+     - stager slots, lane interleavers
+     - 3 mW
+   * - ``fakeram_256x64``
+     - 2
+     - lane block buffers
+     - 2 mW
+   * - ``fakeram7_256x256``
+     - 2
+     - tone-map slots
+     - 5 mW
+
+The SRAMs have typical timing views only. The constraints derate them by 10%,
+early and late, in both modes and at all corners, in place of the 5% on other
+cells, and the block's SS and FF models take their SRAM timing from those
+typical views. Their power figures are estimates (26 mW in all), added to the
+logic's measured power in the drop analysis. The installed simulation models
+merge a write into the stored word, so the block is simulated with the
+models in ``sim/``, in which a write replaces the word, and the chip must use
+the same. The SRAMs have no layout, and the GDS carries them as empty cells.
+
+Hand-off views
+--------------
+
+``make views`` reads the final database and writes the views into
+``build/flow/views``. The text views (the abstract, the constraints and the
+timing models) will also be kept as a committed copy in ``views/``. The
+Liberty models and the written constraints have no driving cell on the clock
+ports, and each timing model is written in a session with one corner loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/flow/views``
+     - Content
+   * - GDS
+     - ``frame_builder.gds``
+     - the final stream, checked for shapes on M8, M9, V7 and V8, SRAMs as empty cells
+   * - LEF abstract
+     - ``frame_builder.lef``
+     - signal pins, supply pins at the strap ends on the edges, obstructions on M1 to M7
+   * - Liberty
+     - ``frame_builder_SS.lib``, ``frame_builder_TT.lib``, ``frame_builder_FF.lib``
+     - timing model of mode ``func`` at each corner
+   * - SDC
+     - ``frame_builder_func.sdc``, ``frame_builder_shift.sdc``
+     - the constraints of each mode as read after the tree, with the reason above each exception
+   * - Verilog netlist
+     - ``frame_builder.v``
+     - the final netlist without fill and tap cells
+   * - SPEF
+     - ``frame_builder_SS.spef``, ``frame_builder_TT.spef``, ``frame_builder_FF.spef``
+     - one extraction, the same in each file, because the kit has one set of RC rules
+
+``make views`` has not yet been run on a routed database, so none of these
+views exists yet.
+
+Status
+------
+
+The block is not signed off. The last whole sign-off (run signoff-2) failed on
+the power grid alone. The grid was then widened to five M7 fingers and its via
+arrays mended, and that layout went through routing, ECO and GDS (run pdn-2).
+Sign-off's layout checks on it leave the misses below, and the whole sign-off
+has not been run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+     - Cause
+   * - static drop, ``VDD`` and ``VSS``
+     - over the limit on both rails, as tabled under Power
+     - 2.5%
+     - worst between the middle SRAMs, which draw most of the power, so the grid needs more metal or more feed points there
+   * - DRC, V1.S.3
+     - 204 markers in 88 of 437 windows
+     - clean
+     - corner-to-corner spacing beside the east SRAMs between the rail stacks' V1 arrays and the router's V1s, a rule the router does not see
+   * - recovery at SS in ``func``
+     - -0.010 ns, ``rst_n`` into the core reset synchronizer
+     - slack not negative
+     - the delay cell that the ECO stage puts in front of the synchronizer's flops for hold in shift is too slow for the one-period bound
+
+The figures are from run pdn-2, the drop before its ECO stage and the other
+two after it. Further open items are listed below.
+
+* Setup and hold margins are 4 ps and 10 ps (run signoff-2), with SRAM timing
+  from typical views only.
+* Two surviving mutants cannot be observed at any port (the lanes' clock-gate
+  enable and the order of the halves of a tone-map word, which is only summed).
+* A bit loader that waits for a missing tone map, or for one port's credits,
+  holds the other ports (Design review, Findings, rows 16 and 17).
+
+Until the block's sign-off passes, a chip sign-off that requires each
+hardened block's passing result stays open.
