@@ -287,6 +287,68 @@ if {[llength $timing] || [llength $leaves] || [llength $ports] || [llength $trun
   puts $summary "nets routed again [dict size $touched]"
 
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+  # The grid's V1 obstructions beside the rail stacks can cover a cell pin's
+  # own V1. The first routing found other access points, but the ECO's
+  # incremental pin access stopped on such a pin (DRT-1231), so every
+  # obstruction over a pin's V1 goes before the reroute.
+  set v1 [[ord::get_db_tech] findLayer V1]
+  set rows [dict create]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $v1} {
+      dict lappend rows [expr {([$box yMin] + [$box yMax]) / 2 / 270}] $obstruction
+    }
+  }
+  set freed {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] ne $v1} {
+            continue
+          }
+          set x0 [$shape xMin]
+          set y0 [$shape yMin]
+          set x1 [$shape xMax]
+          set y1 [$shape yMax]
+          if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+          }
+          if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+          }
+          set x0 [expr {$x + $x0}]
+          set x1 [expr {$x + $x1}]
+          set y0 [expr {$y + $y0}]
+          set y1 [expr {$y + $y1}]
+          foreach row [list [expr {($y0 + $y1) / 2 / 270 - 1}] [expr {($y0 + $y1) / 2 / 270}] [expr {($y0 + $y1) / 2 / 270 + 1}]] {
+            if {![dict exists $rows $row]} {
+              continue
+            }
+            foreach obstruction [dict get $rows $row] {
+              set box [$obstruction getBBox]
+              if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                dict set freed $obstruction {}
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  foreach obstruction [dict keys $freed] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  puts $summary "V1 obstructions over cell pins removed: [dict size $freed]"
   # The changes are local and the router settles within a few rounds, so it
   # stops at 20 instead of 64.
   set drc_report $reports/eco_drc.rpt
