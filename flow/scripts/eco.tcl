@@ -288,10 +288,9 @@ if {[llength $timing] || [llength $leaves] || [llength $ports] || [llength $trun
 
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-  # The grid's V1 obstructions beside the rail stacks can cover a cell pin's
-  # own V1. The first routing found other access points, but the ECO's
-  # incremental pin access stopped on such a pin (DRT-1231), so every
-  # obstruction over a pin's V1 goes before the reroute.
+  # The grid's V1 obstructions beside the rail stacks can cover part of a cell
+  # pin's own V1, which takes access points from the pins that the ECO's
+  # router revisits. Every obstruction over a pin's V1 goes before the reroute.
   set v1 [[ord::get_db_tech] findLayer V1]
   set rows [dict create]
   foreach obstruction [$block getObstructions] {
