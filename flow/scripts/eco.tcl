@@ -284,124 +284,30 @@ if {[llength $timing] || [llength $leaves] || [llength $ports] || [llength $trun
     }
   }
   puts $summary "instances added [expr {[llength [$block getInsts]] - [dict size $placed]}]"
-  puts $summary "nets routed again [dict size $touched]"
+  puts $summary "nets whose pins changed [dict size $touched]"
 
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-  # The grid's V1 obstructions beside the rail stacks can cover part of a cell
-  # pin's own V1, which takes access points from the pins that the ECO's
-  # router revisits. Every obstruction over a pin's V1 goes before the reroute.
-  set v1 [[ord::get_db_tech] findLayer V1]
-  set rows [dict create]
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] eq $v1} {
-      dict lappend rows [expr {([$box yMin] + [$box yMax]) / 2 / 270}] $obstruction
+  # Every signal wire goes and the router routes the whole block again from
+  # the guides, as the routing stage did. Rerouting only the touched nets left
+  # the router stopping with DRT-1231 on scan-enable pins of untouched nets
+  # that their old wires reached (two rounds), and then stuck at 448
+  # violations, shorts of the new nets against old wires on M2 and M3, from
+  # its third iteration to its twentieth (run close-2). From no wires, with
+  # the grid's V1 obstructions as in the routing stage, every pin has an
+  # access point and the routing stage ended clean.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-  set freed {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set width [$master getWidth]
-    set height [$master getHeight]
-    set orient [$inst getOrient]
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        foreach shape [$mpin getGeometry] {
-          if {[$shape getTechLayer] ne $v1} {
-            continue
-          }
-          set x0 [$shape xMin]
-          set y0 [$shape yMin]
-          set x1 [$shape xMax]
-          set y1 [$shape yMax]
-          if {$orient in {MX R180}} {
-            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
-          }
-          if {$orient in {MY R180}} {
-            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
-          }
-          set x0 [expr {$x + $x0}]
-          set x1 [expr {$x + $x1}]
-          set y0 [expr {$y + $y0}]
-          set y1 [expr {$y + $y1}]
-          foreach row [list [expr {($y0 + $y1) / 2 / 270 - 1}] [expr {($y0 + $y1) / 2 / 270}] [expr {($y0 + $y1) / 2 / 270 + 1}]] {
-            if {![dict exists $rows $row]} {
-              continue
-            }
-            foreach obstruction [dict get $rows $row] {
-              set box [$obstruction getBBox]
-              if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-                dict set freed $obstruction {}
-              }
-            }
-          }
-        }
-      }
-    }
-  }
-  foreach obstruction [dict keys $freed] {
-    odb::dbObstruction_destroy $obstruction
-  }
-  puts $summary "V1 obstructions over cell pins removed: [dict size $freed]"
-  # The changes are local and the router settles within a few rounds, so it
-  # stops at 20 instead of 64.
+  puts $summary "signal wires removed for the reroute: $cleared"
+  # As in the routing stage, the router stops after 20 rounds instead of 64.
   set drc_report $reports/eco_drc.rpt
-  # The router can stop with DRT-1231 on a pin of an untouched net next to
-  # the changes, one pin a time. That net's wires go too and the router runs
-  # again; after eight such rounds every signal wire goes, and the guides stay.
-  # Each round's messages go to a report of their own, where the pins are
-  # read, so that a handled stop leaves no error in the stage's log; any
-  # other failure stops the stage.
-  set unreached {}
-  for {set round 1} {1} {incr round} {
-    set round_log $reports/eco_route_round$round.log
-    set command [list detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1]
-    set failed [catch {tee -file $round_log -quiet $command} message]
-    set handle [open $round_log]
-    set text [read $handle]
-    close $handle
-    set count [regexp -all -inline -line {Number of violations = [0-9]+} $text]
-    puts "eco: routing round $round [expr {$failed ? "stopped: $message" : "done"}], [lindex $count end], messages in $round_log"
-    if {!$failed} {
-      break
-    }
-    if {![string match *DRT-1231* $message] || $round > 9} {
-      error "eco: detailed routing failed in round $round: $message, see $round_log"
-    }
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
-    set fresh 0
-    foreach {line pin} $pins {
-      if {[dict exists $unreached $pin]} {
-        continue
-      }
-      dict set unreached $pin {}
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        error "eco: DRT-1231 on $pin, whose instance is not found"
-      }
-      set net [[$inst findITerm [file tail $pin]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr fresh
-    }
-    if {$round >= 9} {
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts $summary "router: every signal wire removed after $round rounds of DRT-1231"
-    } elseif {$fresh == 0} {
-      error "eco: DRT-1231 without a new pin in $round_log"
-    }
-    puts $summary "router: DRT-1231 in round $round, pins [join [dict keys $unreached] {, }]"
-  }
+  detailed_route -output_drc $drc_report -droute_end_iter 20 \
+    -drc_report_iter_step 10 -verbose 1
   if {[check_antennas]} {
     repair_antennas
     detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
