@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it and recomputed its budgets. A second reading of the plan found five
-more cases (rows 16 to 20), and layout closure four more (rows 21 to 24). Each finding, its fix and the test or run that
+The plan was reviewed against the requirements before design work, in three
+independent passes: ordinary operation; limits, errors and mode changes; and
+the budgets. Each pass worked concrete cases through the plan and recomputed
+its figures. A second reading of the plan found five more cases (rows 16 to
+20), and layout closure five more (rows 21 to 25). Each finding, its fix and the test or run that
 covers it are listed below. Test names are runs of the top-level testbench
 (``tb/README.rst``) unless stated otherwise.
 
@@ -140,3 +141,8 @@ Findings
      - minor
      - The scan protocol holds ``rst_n`` and ``presetn`` deasserted through shift. Shift timing takes them as constants and the flow drops ``rst_n``'s hold check, so no delay cell is placed.
      - scan shift simulation (resets held high); sign-off ``slack``, run close-1
+   * - 25
+     - The ECO stage rerouted only the nets whose pins it had changed. On the routed database of the V1 obstructions, the router stopped with DRT-1231 on scan-enable pins of untouched nets that their old wires reached, and once past them stayed at 448 violations (shorts of the new nets against old wires on M2 and M3) from its third iteration to its twentieth.
+     - serious
+     - The ECO stage removes every signal wire after its edits and routes the whole block again from the guides, as the routing stage does.
+     - ECO summary and sign-off ``routing`` and ``drc``, run close-2

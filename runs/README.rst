@@ -117,3 +117,30 @@ column.
      - 0
      - 204 in 88 of 437 windows (V1)
      - core 40,769, cells 8,318 um2
+   * - ``drop-1.rst``
+     - ``ffe6fec`` (database), ``31e43d8`` (probe)
+     - the drop of pdn-2 split by layer and by current with the flow's own drop analysis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``loader-1.rst``
+     - ``adf49ab``
+     - the bit loader's placement and worst register path on close-1's placed database
+     - +0.003 (SS, placement)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``close-1.rst``
+     - ``77969f7``
+     - rail ends, V1 obstructions and ``rst_n`` constant in shift, to detailed routing; sign-off's layout checks before ECO; ECO lost when the machine stopped
+     - +0.016 (SS, before ECO)
+     - 0
+     - +0.002 (FF, before ECO)
+     - 0
+     - 49 in 88 of 437 windows (V1), before the finish stage's via removal
+     - core 40,769

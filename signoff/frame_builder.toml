@@ -106,3 +106,17 @@ scheme = "qualified"
 from = ["u_bridge.response_data", "u_bridge.response_error"]
 to = ["u_bridge.apb_prdata", "u_bridge.apb_pslverr"]
 reason = "held by the clk side until the request falls; pclk takes them only once the synchronised acknowledge is seen"
+
+# hand-off views: the committed copies under views/ must equal the ones that
+# make views builds from the final database (flow/scripts/views.tcl)
+[[rebuilt]]
+committed = "views/frame_builder.lef"
+built = "build/flow/views/frame_builder.lef"
+
+[[rebuilt]]
+committed = "views/frame_builder_*.sdc"
+built = "build/flow/views/frame_builder_*.sdc"
+
+[[rebuilt]]
+committed = "views/frame_builder_*.lib"
+built = "build/flow/views/frame_builder_*.lib"
