@@ -134,13 +134,13 @@ Findings
    * - 23
      - The router spaces its V1 cuts from a rail stack's V1 by the technology's rule, shorter than the deck's 30 nm corner-to-corner spacing (V1.S.3).
      - minor
-     - A V1 obstruction 30 nm wider than each rail stack's cuts.
-     - sign-off ``drc`` and the kit's deck over the whole GDS, run close-1
+     - A V1 obstruction 30 nm wider than each rail stack's cuts, and the finish stage removes a rail stack's M1-M2 via where a scan-enable pin's own V1 stands within 30 nm of it (474 in run close-2).
+     - sign-off ``drc`` (0 markers), run close-2
    * - 24
      - The flow kept ``rst_n``'s hold check for test mode, its repair put a delay cell before the reset synchronizer, and that cell broke the one-period recovery bound in func by 10 ps.
      - minor
      - The scan protocol holds ``rst_n`` and ``presetn`` deasserted through shift. Shift timing takes them as constants and the flow drops ``rst_n``'s hold check, so no delay cell is placed.
-     - scan shift simulation (resets held high); sign-off ``slack``, run close-1
+     - scan shift simulation (resets held high); sign-off ``slack`` (recovery +0.117 ns at SS), run close-2
    * - 25
      - The ECO stage rerouted only the nets whose pins it had changed. On the routed database of the V1 obstructions, the router stopped with DRT-1231 on scan-enable pins of untouched nets that their old wires reached, and once past them stayed at 448 violations (shorts of the new nets against old wires on M2 and M3) from its third iteration to its twentieth.
      - serious

@@ -8,8 +8,8 @@ and loads the coded bits onto the symbols of each port's two MIMO streams by
 tone map, answering the MAC's frame requests through a capacity unit. The
 block is hardened as one flat level in ASAP7 on the seven-layer stack (M1 to
 M7). Its core runs on ``clk`` at 1.0 GHz and its APB slave on ``pclk`` at
-100 MHz. The routed layout holds 58,873 placed cells and eight SRAMs (run
-signoff-2), and it is placed and connected at the chip level as it stands. The
+100 MHz. The routed layout holds 58,856 placed cells and eight SRAMs (run
+close-2), and it is placed and connected at the chip level as it stands. The
 function behind the ports is in the Frame builder specification, and the
 ports, fields and registers are in the Frame builder interface.
 
@@ -104,14 +104,12 @@ At the east edge the tone-map SRAMs stand against the core edge, so the M6
 ends lie only in the gap between them, from y = 87.75 to 98.55 um. That gap
 also holds the mapper pins.
 
-The block was analysed at 68.5 mW at TT (runs signoff-2 and pdn-2), of which
-the SRAMs take 48.4 mW, the clock 9.7 mW and leakage 1.2 mW (run signoff-2).
-The limit is 2.5% of the supply per rail, taken as the block's share alone.
-The drop is measured from the strap ends, so the chip's drop up to those ends
-comes on top of it. The table gives the static drop of the routed layout with
-five M7 fingers, measured before its ECO stage. Cells that read
-see runs/<run> have no measured figure yet and will name the run that
-measures them.
+The block was analysed at 68.3 mW at TT, 65.5 mW at SS and 74.7 mW at FF
+(run close-2). At TT the SRAMs take 48.4 mW, the clock 9.4 mW and leakage
+1.2 mW. The limit is 2.5% of the supply per rail, taken as the block's share
+alone. The drop is measured from the strap ends, so the chip's drop up to
+those ends comes on top of it. The table gives sign-off's static drop of the
+final layout.
 
 .. list-table::
    :header-rows: 1
@@ -121,25 +119,30 @@ measures them.
      - ``VSS`` drop
      - Left of the 2.5% share
      - Run
-   * - TT
-     - 5.07% (35.5 mV)
-     - 3.87% (27.1 mV)
-     - none, 2.57 points over on ``VDD`` and 1.37 on ``VSS``
-     - pdn-2
-   * - SS
-     - see runs/<run>
-     - see runs/<run>
-     - see runs/<run>
-     - see runs/<run>
-   * - FF
-     - see runs/<run>
-     - see runs/<run>
-     - see runs/<run>
-     - see runs/<run>
+   * - TT (0.70 V)
+     - 2.99% (21.0 mV)
+     - 3.12% (21.8 mV)
+     - none, 0.49 points over on ``VDD`` and 0.62 on ``VSS``
+     - close-2
+   * - SS (0.63 V)
+     - 3.27% (20.6 mV)
+     - 3.34% (21.1 mV)
+     - none, 0.77 and 0.84 points over
+     - close-2
+   * - FF (0.77 V)
+     - 3.17% (24.4 mV)
+     - 3.23% (24.9 mV)
+     - none, 0.67 and 0.73 points over
+     - close-2
 
-The worst ``VDD`` drop lies between the middle SRAMs, near (112.9, 77.0) um,
-and the worst ``VSS`` drop at a clock buffer near (131.4, 97.2) um. As
-measured, the block exceeds its 2.5% share on both rails.
+The worst ``VDD`` drop lies at a lane 1 clock buffer near (113.9, 88.8) um at
+TT and SS, in the column over the keep-out that the south edge cannot feed,
+and at a register clock buffer near (75.2, 119.6) um at FF. The worst ``VSS``
+drop lies at the SRAM clock buffers beside the interleavers, near (130.8,
+96.7) um, and at a lane 0 clock buffer near (121.0, 111.8) um at FF. As
+measured, the block exceeds its 2.5% share on both rails at every corner, so
+the chip's budget must carry the excess, or the block's open item must be
+closed first.
 
 Keep-out
 --------
@@ -157,7 +160,7 @@ Pins
 Signal pins stand on the die edge at a pitch of at least 0.192 um. North
 and south pins are on M5 and east and west pins on M4. No signal pin is on M6,
 where the M6 straps run to the east and west edges. The positions below are
-pin centres along the edge, from the routed database of run pdn-2, and the
+pin centres along the edge, from the final database of run close-2, and the
 abstract gives each pin's shape.
 
 .. list-table::
@@ -274,25 +277,20 @@ and the block's see the same edge. The timing of the block assumes a
    * - ``clk``
      - 1.0 ns (10 ns in shift)
      - 0.360 ns
-     - 0.262 ns
+     - 0.261 ns
      - 0.207 ns
-     - signoff-2
+     - close-2
    * - ``pclk``
      - 10 ns
-     - to be filled
-     - to be filled
-     - to be filled
-     -
+     - 0.077 ns
+     - 0.055 ns
+     - 0.043 ns
+     - close-2
 
-The ``pclk`` cells are left to be filled because no recorded run reports the
-routed ``pclk`` insertion delay. The only ``pclk`` figure on record, 83 ps at
-SS after global routing with estimated parasitics (run grt-2), comes from an
-earlier layout and a different measure, so it is not used here. The ``clk``
-figures are the arrival at the block's registers that sign-off reported on the
-layout of run signoff-2, which had three M7 fingers a strap. The layout with
-five fingers (run pdn-2) has not reported them. On the layout of signoff-2 the
-clock skew is 40 ps, registers on port paths lie within 22 ps of the mean, and
-the largest clock-pin slew inside the block is 28 ps.
+The figures are the mean arrival of each clock at the block's registers that
+sign-off reported on the final layout. There the clock skew is 57 ps,
+registers on port paths lie within 27 ps of the mean for ``clk`` and within
+1 ps for ``pclk``, and the largest clock-pin slew inside the block is 33 ps.
 
 Port budgets
 ------------
@@ -461,7 +459,7 @@ the polarity of each chain depends on its length and on the inverters in its
 path, and it is traced from the netlist. The shift simulation holds ``rst_n``
 and ``presetn`` high, traces each chain's length and polarity from the
 netlist and shifts a random pattern through all 16 chains. It passed on the
-routed netlist of run signoff-2. Capture (``scan_en`` at 0 with ``test_mode``
+final netlist of run close-2. Capture (``scan_en`` at 0 with ``test_mode``
 at 1) has no constraint mode of its own and is not timed.
 
 SRAMs
@@ -501,7 +499,8 @@ Hand-off views
 
 ``make views`` reads the final database and writes the views into
 ``build/flow/views``. The text views (the abstract, the constraints and the
-timing models) will also be kept as a committed copy in ``views/``. The
+timing models) are also kept as a committed copy in ``views/``, and every
+whole sign-off checks that the copy equals the views just built. The
 Liberty models and the written constraints have no driving cell on the clock
 ports, and each timing model is written in a session with one corner loaded.
 
@@ -530,17 +529,41 @@ ports, and each timing model is written in a session with one corner loaded.
      - ``frame_builder_SS.spef``, ``frame_builder_TT.spef``, ``frame_builder_FF.spef``
      - one extraction, the same in each file, because the kit has one set of RC rules
 
-``make views`` has not yet been run on a routed database, so none of these
-views exists yet.
+The views of run close-2 measure 129.6 MB (GDS), 530 KB (abstract), 467 KB
+for each timing model, 305 KB and 325 KB for the constraints of ``func`` and
+``shift``, 7.0 MB (netlist) and 113 MB for each SPEF.
+
+Two scripts check the views, and each was seen to fail on a bad input.
+``scripts/check_abstract.py`` passed on run close-2: the abstract is the die's
+size, its 690 signal pins match the netlist and the models, it has no M8, M9,
+V7 or V8, and its straps lie on the chip's pattern. ``make check-model``
+(``scripts/check_timing_model.sh``) times each model in a fresh session
+against the handed-off constraints and compares each port group's worst setup
+and hold slack with the flat routed design, within 5 ps. It **failed** on run
+close-2:
+
+* Inputs other than the resets agree within 5 ps at SS and FF, most within 1 ps.
+* Outputs: the model gives 4 to 18 ps more hold slack than the flat design at
+  SS and FF on ``map_*``, ``rsp_*``, ``seg_slot_free``, ``tm_slot_free`` and
+  the APB outputs, and 60 to 131 ps more on ``req_ready`` and ``tm_ready``;
+  setup on outputs agrees within 5 ps except ``rsp_data`` (+10 ps),
+  ``scan_out`` (+21 ps) and ``apb_prdata`` (+27 ps at SS).
+* The recovery checks of ``rst_n`` and ``presetn`` are 38 to 307 ps more
+  generous in the model.
+
+The output hold differences are about the early derate (5%) of the
+clock-to-output path, which ``write_timing_model`` leaves out; the other
+differences have no cause found yet. Until this is mended, time hold at the
+block's outputs and the resets' recovery from the netlist and SPEF, not from
+the models. The models serve setup at the inputs and outputs within the
+differences above.
 
 Status
 ------
 
-The block is not signed off. The last whole sign-off (run signoff-2) failed on
-the power grid alone. The grid was then widened to five M7 fingers and its via
-arrays mended, and that layout went through routing, ECO and GDS (run pdn-2).
-Sign-off's layout checks on it leave the misses below, and the whole sign-off
-has not been run on it.
+The block is not signed off. The last whole sign-off (run close-2, commit
+``ba6e8b7``) ended ``SIGNOFF OPEN`` (29 checks passed, ir open): every check passed but static IR
+drop, which stands in the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -550,23 +573,18 @@ has not been run on it.
      - Limit
      - Cause
    * - static drop, ``VDD`` and ``VSS``
-     - over the limit on both rails, as tabled under Power
+     - 2.99% and 3.12% at TT; worst 3.34% (``VSS`` at SS), as tabled under Power
      - 2.5%
-     - worst between the middle SRAMs, which draw most of the power, so the grid needs more metal or more feed points there
-   * - DRC, V1.S.3
-     - 204 markers in 88 of 437 windows
-     - clean
-     - corner-to-corner spacing beside the east SRAMs between the rail stacks' V1 arrays and the router's V1s, a rule the router does not see
-   * - recovery at SS in ``func``
-     - -0.010 ns, ``rst_n`` into the core reset synchronizer
-     - slack not negative
-     - the delay cell that the ECO stage puts in front of the synchronizer's flops for hold in shift is too slow for the one-period bound
+     - the M6/M7 mesh in the column that the keep-out cuts off the south edge, and the current of the lane and SRAM clock buffers there, after three attempts of different kinds
 
-The figures are from run pdn-2, the drop before its ECO stage and the other
-two after it. Further open items are listed below.
+Further open items:
 
-* Setup and hold margins are 4 ps and 10 ps (run signoff-2), with SRAM timing
+* The timing models fail the project's model check, as described under
+  Hand-off views; time hold at the outputs from the netlist and SPEF.
+* Setup and hold margins are 16 ps and 6 ps (run close-2), with SRAM timing
   from typical views only.
+* The kit's DRC deck has not been seen to finish over the whole GDS; sign-off
+  checks 88 of its 437 windows and found 0 markers there.
 * Two surviving mutants cannot be observed at any port (the lanes' clock-gate
   enable and the order of the halves of a tone-map word, which is only summed).
 * A bit loader that waits for a missing tone map, or for one port's credits,

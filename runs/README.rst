@@ -144,3 +144,12 @@ column.
      - 0
      - 49 in 88 of 437 windows (V1), before the finish stage's via removal
      - core 40,769
+   * - ``close-2.rst``
+     - ``77969f7`` to ``cb9036a`` (layout), ``ba6e8b7`` (sign-off)
+     - close-1 rebuilt from synthesis; ECO with a whole-block reroute; GDS, hand-off views and the whole sign-off, FAIL then OPEN (ir)
+     - +0.016 (SS)
+     - 0
+     - +0.006 (FF)
+     - 0
+     - 0 in 88 of 437 windows
+     - core 40,769, cells 8,313 um2
