@@ -248,6 +248,20 @@ The drop is the one miss. Its three attempts and what limits it are in
 keep-out's shadow, where the south edge cannot feed, and the current of the
 lane clock buffers and SRAM clock buffers there.
 
+Release run
+-----------
+
+``signoff run signoff/frame_builder.toml --release -j 5`` on ``ba6e8b7``, beside
+the second whole run (3,654 s)::
+
+    FAIL  ir           0 of 2 items passed, 2641 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL frame_builder (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, levels, faults
+
+Under the release bars nothing may be open, so the pending drop counts as a
+failure; every other check passed with the same figures as the whole run. The
+block is not released, and no ``1.0`` tag was made.
+
 The kit's deck over the whole GDS
 ---------------------------------
 
