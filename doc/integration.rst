@@ -583,8 +583,10 @@ Further open items:
   Hand-off views; time hold at the outputs from the netlist and SPEF.
 * Setup and hold margins are 16 ps and 6 ps (run close-2), with SRAM timing
   from typical views only.
-* The kit's DRC deck has not been seen to finish over the whole GDS; sign-off
-  checks 88 of its 437 windows and found 0 markers there.
+* Sign-off checks 88 of the deck's 437 windows and found 0 markers there. The
+  kit's metal and via rules over the whole GDS found 287 M4.W.3, M4.S.2 and
+  M1.S.4-5 markers outside those windows, nearly all at the lane 1 block
+  buffer's pin edge, not yet analysed (run close-2).
 * Two surviving mutants cannot be observed at any port (the lanes' clock-gate
   enable and the order of the halves of a tone-map word, which is only summed).
 * A bit loader that waits for a missing tone map, or for one port's credits,

@@ -205,7 +205,7 @@ and 74.7 mW at FF.
    * - DRC over the whole GDS, the kit's deck
      - not run
      - not run
-     - not finished (see below)
+     - 287 markers in M4.W.3, M4.S.2 and M1.S.4-5, rules outside sign-off's unjudged list, see below
    * - setup slack, SS
      - +0.004 ns
      - +0.001 ns
@@ -265,11 +265,71 @@ block is not released, and no ``1.0`` tag was made.
 The kit's deck over the whole GDS
 ---------------------------------
 
-The flow's KLayout deck (a run-time copy with 4 threads) was started on
-``6_final.gds`` as it stands, in deep mode. After 90 minutes it was still in
-the front-end rules (the active layer), on one core. A copy of the deck with
-only its set-up and its M1 to M9 and V1 to V9 rules, in deep mode, and a
-second such copy tiled in 40 um tiles on 8 threads were started beside it.
-None of the three had finished when this record was written, so the whole-GDS
-count per rule is not known; sign-off's own deck run over 88 of the 437
-windows found 0 markers.
+The flow's KLayout deck (a run-time copy with 4 threads, deep mode) was
+started on ``6_final.gds``; after 90 minutes it was still in the front-end
+rules (the active layer) on one core, and it was stopped. A run-time copy with
+only the deck's set-up and its M1 to M9 and V1 to V9 rules, tiled in 40 um
+tiles on 8 threads, then ran over the whole GDS in 1,110 s. Its first try
+wrote no report (a relative report path, which KLayout resolved against the
+GDS's folder, and it still returned 0); the second try wrote it. The front-end
+rules, which only the cells' own layouts reach, were not run over the whole
+GDS. Markers per rule, counted from the report database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Markers
+     - Among the 16 rules that sign-off does not judge (its windows)
+   * - V6.M7.AUX.2
+     - 345,870
+     - yes
+   * - V2.M3.AUX.2
+     - 81,406
+     - yes
+   * - V5.M6.AUX.2
+     - 58,311
+     - yes
+   * - V4.M5.AUX.2
+     - 29,887
+     - yes
+   * - (no rule name; tiny off-grid triangles, for example at (112.267, 92.691))
+     - 9,949
+     - not known
+   * - V1.S.4
+     - 1,779
+     - yes
+   * - M1.S.6
+     - 520
+     - yes
+   * - M4.W.3
+     - 218
+     - **no**
+   * - M4.S.5
+     - 206
+     - yes
+   * - M4.S.3
+     - 194
+     - yes
+   * - M4.S.2
+     - 68
+     - **no**
+   * - M5.S.5
+     - 26
+     - yes
+   * - M4.S.4
+     - 17
+     - yes
+   * - M1.S.4-5
+     - 1
+     - **no**
+
+Three rules have markers outside sign-off's sampled windows and are not in its
+list of rules that stock blocks break: M4.W.3 (218, all on vertical M4 edges
+at x = 113.7 to 113.9 um, the pin edge of the lane 1 block buffer), M4.S.2 (66
+at the same pin edge and 2 at the tone-map SRAMs' pin edge, x = 189.3 um) and
+M1.S.4-5 (1, at (99.63, 85.17)). They lie where the router meets the SRAMs'
+M4 pins, and were not analysed further. The
+9,949 unnamed markers were not analysed either; their coordinates fall on
+quarter nanometres, which the tiled run may have made at tile borders. These
+are listed as open in the README.
