@@ -74,3 +74,12 @@ shares the same enable and has 83.6 ps of slack. A register stage on the
 packer's accept (a registered accept or a one-entry skid buffer) would remove
 the crossing from the cycle. That is an RTL change after freeze and was not
 made; it would need the cycle timing of the specification checked first.
+
+.. image:: loader-1.png
+   :width: 480
+
+The placed layout (``3_2_scan_stitch.odb``) of run close-2, which rebuilt
+close-1's commit with identical placement (53,649 instances, the same slack),
+drawn by ``scripts/layout_picture.tcl`` without tap cells. The bit loader is
+red: its descriptor queues west of the middle SRAMs, its packer and tone-map
+store beside the interleavers and the mapper pins in the east.
