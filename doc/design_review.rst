@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, in three
 independent passes: ordinary operation; limits, errors and mode changes; and
 the budgets. Each pass worked concrete cases through the plan and recomputed
 its figures. A second reading of the plan found five more cases (rows 16 to
-20), and layout closure five more (rows 21 to 25). Each finding, its fix and the test or run that
+20), layout closure five more (rows 21 to 25), and the hand-off views and the whole-GDS rule run two more (rows 26 and 27). Each finding, its fix and the test or run that
 covers it are listed below. Test names are runs of the top-level testbench
 (``tb/README.rst``) unless stated otherwise.
 
@@ -146,3 +146,13 @@ Findings
      - serious
      - The ECO stage removes every signal wire after its edits and routes the whole block again from the guides, as the routing stage does.
      - ECO summary and sign-off ``routing`` and ``drc``, run close-2
+   * - 26
+     - The SRAM grid puts an M4 to M7 stack wherever an M7 finger crosses an SRAM's M4 supply bar, with an M4 pad of the bar's 96 nm height. Where a finger crosses the bar's end (the block buffers' pin edge), the pad is 0.22 um wide, and the kit's deck forbids a narrow M4 whose height is an even multiple of its width (M4.W.3, 218 markers). A bar ends 24 nm from the signal pins of its row, so a pad at a tone-map SRAM's pin edge stood 37 nm from the router's wire into a pin (M4.S.2, 2 markers; 66 more beside the narrow pads). The SRAMs have no layout into which the pads would merge. Sign-off's sampled windows missed all of them.
+     - minor
+     - The finish stage removes those stacks whole: 109 at a bar's end and 132 within 40 nm of a connected signal pin. Each bar keeps the stacks of its other fingers.
+     - whole-GDS KLayout run of the metal and via rules (``scripts/klayout_beol.sh``), run close-3
+   * - 27
+     - ``write_timing_model`` gives each output one arc from its latest path, without the resistance of the port's net, and counts the capture clock's latency into the setup value of an input under ``set_max_delay``. The top then read output hold 4 to 135 ps optimistic (``req_ready``, whose earliest path is 118 ps shorter), setup behind a weak driver 27 ps optimistic (``apb_prdata``), and the resets' recovery 62 to 307 ps optimistic.
+     - serious
+     - The views script measures each output's latest and earliest arrival on the layout, shifts the tool's table to them, and writes the early table as a second arc; the resets' values are taken from their path delays.
+     - ``make check-model`` at SS and FF, run close-3

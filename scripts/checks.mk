@@ -44,6 +44,12 @@ check-abstract:
 check-model:
 	$(MODEL_LIBS) MODEL_WORK=$(CHECKS_DIR)/timing_model $(REPO_ROOT)/scripts/check_timing_model.sh $(CHECKS_VIEWS)
 
+# the kit's metal and via rules over the whole GDS, counted per rule (about 20
+# minutes on 8 threads); a measurement for the run records, not a gate
+.PHONY: klayout-beol
+klayout-beol:
+	$(CHECKS_ENV) PYTHON_EXE=$(PYTHON_EXE) $(REPO_ROOT)/scripts/klayout_beol.sh $(CHECKS_GDS) $(CHECKS_DIR)/klayout_beol
+
 # each script on its bad input, which must fail for the reason given
 CASES_DIR := $(CHECKS_DIR)/cases
 CASE_NETLIST := $(CASES_DIR)/3_2_scan_stitch.v

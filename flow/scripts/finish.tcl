@@ -120,6 +120,144 @@ foreach net_name {VDD VSS} {
 }
 puts "finish: $dropped rail stack V1 vias removed beside pin V1s"
 
+# SRAM stacks at a supply bar's end or beside a signal pin
+# The SRAM grid puts an M4 to M7 stack wherever an M7 finger crosses an SRAM's
+# M4 supply bar, with an M4 pad of the bar's 96 nm height. Where the finger
+# crosses the bar's end, the pad is as narrow as the overlap (0.22 um at the
+# block buffers' pin edge), and the deck forbids a narrow M4 whose height is an
+# even multiple of its 24 nm width (M4.W.3). A bar ends 24 nm from the signal
+# pins of its row, so a pad there can also lie within M4's 40 nm spacing of the
+# router's wire into a connected pin (M4.S.2). The SRAMs have no layout of their own to
+# merge such a pad into, so these stacks are removed whole; the bar keeps the
+# stacks of its other fingers. Whole-GDS KLayout run of close-2: 218 M4.W.3
+# and 68 M4.S.2 markers, all on such pads.
+set m4 [[ord::get_db_tech] findLayer M4]
+set narrow_width [um 0.481]
+set m4_space [um 0.040]
+set macros {}
+set macro_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lassign [$inst getLocation] x y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    error "finish: SRAM [$inst getName] stands in $orient"
+  }
+  foreach mterm [$master getMTerms] {
+    # only a connected pin gets the router's wire
+    set iterm [$inst findITerm [$mterm getName]]
+    if {[$mterm getSigType] in {POWER GROUND} || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $m4} {
+          continue
+        }
+        set x0 [$shape xMin]
+        set x1 [$shape xMax]
+        set y0 [$shape yMin]
+        set y1 [$shape yMax]
+        if {$orient in {MX R180}} {
+          lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        if {$orient in {MY R180}} {
+          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+        }
+        lappend macro_pins [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+      }
+    }
+  }
+}
+# pins by 1 um row of their centre
+set pin_rows [dict create]
+foreach pin $macro_pins {
+  dict lappend pin_rows [expr {([lindex $pin 1] + [lindex $pin 3]) / 2 / 1000}] $pin
+}
+proc inside_macro {box macros} {
+  foreach macro $macros {
+    lassign $macro x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set stacks_narrow 0
+set stacks_pin 0
+set stack_boxes 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set pads {}
+    set parts [dict create]
+    foreach box [$swire getWires] {
+      if {!([$box isVia] || [[$box getTechLayer] getName] in {M5 M6})} {
+        continue
+      }
+      set key "[expr {([$box xMin] + [$box xMax]) / 2 / 1000}] [expr {([$box yMin] + [$box yMax]) / 2 / 1000}]"
+      dict lappend parts $key $box
+      if {[$box isVia] && [via_layer_names $box] eq {M4 M5} && [inside_macro $box $macros]} {
+        lappend pads $box
+      }
+    }
+    set doomed {}
+    foreach pad $pads {
+      lassign [list [$pad xMin] [$pad yMin] [$pad xMax] [$pad yMax]] x0 y0 x1 y1
+      set reason ""
+      if {$x1 - $x0 < $narrow_width} {
+        set reason narrow
+      } else {
+        set row [expr {($y0 + $y1) / 2 / 1000}]
+        foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+          if {![dict exists $pin_rows $near]} {
+            continue
+          }
+          foreach pin [dict get $pin_rows $near] {
+            lassign $pin px0 py0 px1 py1
+            set gap [expr {max($px0 - $x1, $x0 - $px1)}]
+            if {$py0 < $y1 && $y0 < $py1 && $gap < $m4_space} {
+              set reason pin
+            }
+          }
+        }
+      }
+      if {$reason eq ""} {
+        continue
+      }
+      incr stacks_$reason
+      # the stack: every via and M5 or M6 pad of this supply within the pad
+      set cx [expr {($x0 + $x1) / 2 / 1000}]
+      set cy [expr {($y0 + $y1) / 2 / 1000}]
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          set key "[expr {$cx + $dx}] [expr {$cy + $dy}]"
+          if {![dict exists $parts $key]} {
+            continue
+          }
+          foreach box [dict get $parts $key] {
+            if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1
+                && $box ni $doomed} {
+              lappend doomed $box
+            }
+          }
+        }
+      }
+    }
+    foreach box $doomed {
+      odb::dbSBox_destroy $box
+      incr stack_boxes
+    }
+  }
+}
+puts "finish: SRAM stacks removed, $stacks_narrow at a supply bar's end and $stacks_pin beside a signal pin ($stack_boxes shapes)"
+
 # every row covered from end to end
 set rows [dict create]
 foreach row [$block getRows] {

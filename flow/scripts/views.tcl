@@ -398,6 +398,44 @@ if {$view in $corners} {
   read_db $::env(INPUT_DB)
   read_spef $views/${design}_$view.spef
   read_sdc $views/${design}_func.sdc
+
+  # each output's latest and earliest arrival, underated, at the port's load
+  # in the constraints (for the output arcs below). They are taken ahead of
+  # write_timing_model, after which the same session read map_data[0] 20 ps
+  # earlier than a fresh one; the derates are then put back from the
+  # constraints.
+  set macro_pattern "^([join $::env(MACRO_NAMES) |])\$"
+  unset_timing_derate
+  set arrivals [dict create]
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach {delay side} {max late min early} {
+      foreach edge {rise fall} {
+        set found [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1]
+        if {![llength $found]} {
+          continue
+        }
+        set path_end [lindex $found 0]
+        foreach pin [[$path_end path] pins] {
+          if {![$pin is_top_level_port] && [regexp $macro_pattern [get_property [$pin instance] ref_name]]} {
+            error "views: the $delay path to $name passes an SRAM, whose own derate the model cannot carry"
+          }
+        }
+        dict set arrivals $name $side $edge [list [get_name [$path_end target_clk]] \
+          [sta::time_sta_ui [$path_end data_arrival_time]]]
+      }
+    }
+  }
+  set handle [open $views/${design}_func.sdc]
+  set derates [lsearch -all -inline -regexp [split [read $handle] \n] {^set_timing_derate }]
+  close $handle
+  if {![llength $derates]} {
+    error "views: no set_timing_derate in the constraints"
+  }
+  foreach command $derates {
+    eval $command
+  }
+
   write_timing_model -library_name ${design}_$view -cell_name $design $views/$design.model_$view.lib
   set handle [open $views/$design.model_$view.lib]
   set body [read $handle]
@@ -410,6 +448,12 @@ if {$view in $corners} {
   # path from the port's loads plus the check, less the capture clock's
   # latency. The driver and the port's net are left out, as the top times
   # them again against the model's pin capacitance.
+  # The resets' paths end under set_max_delay, at a gate's pin with no clock
+  # (rst_n) or at a recovery check (presetn). There the required time is the
+  # delay less the check, without the capture clock's latency, so the model's
+  # setup value is the data path plus the check, and the same exception at
+  # the top gives the same slack; write_timing_model had counted the clock's
+  # latency in (rst_n read 307 ps optimistic at SS in run close-2).
   set derated [dict create]
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
@@ -421,7 +465,14 @@ if {$view in $corners} {
       foreach edge {rise fall} {
         set worst ""
         foreach end [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1] {
-          if {![$end is_check] || [$end is_path_delay] || [$end check_role] ne $side} {
+          if {[$end is_path_delay]} {
+            set roles [expr {$side eq "setup" ? {setup recovery} : {hold removal}}]
+          } elseif {[$end is_check]} {
+            set roles [list $side]
+          } else {
+            continue
+          }
+          if {[$end check_role] ni $roles} {
             continue
           }
           if {$worst eq "" || [$end slack] < [$worst slack]} {
@@ -444,9 +495,14 @@ if {$view in $corners} {
           error "views: no arrival at the loads of $name"
         }
         set data [expr {[$worst data_arrival_time] - $boundary}]
-        set latency [$worst target_clk_delay]
-        set value [expr {$side eq "setup" ? $data + [$worst margin] - $latency : [$worst margin] + $latency - $data}]
-        dict set derated $name "$side [get_name [$worst target_clk]]" $edge [format %.5f [sta::time_sta_ui $value]]
+        set clock [$worst target_clk]
+        set clock_name [expr {$clock eq "NULL" ? "*" : [get_name $clock]}]
+        set margin [expr {$clock eq "NULL" ? 0.0 : [$worst margin]}]
+        # A path delay's required time is the delay less the check, without
+        # the capture clock's latency.
+        set latency [expr {[$worst is_path_delay] ? 0.0 : [$worst target_clk_delay]}]
+        set value [expr {$side eq "setup" ? $data + $margin - $latency : $margin + $latency - $data}]
+        dict set derated $name "$side $clock_name" $edge [format %.5f [sta::time_sta_ui $value]]
       }
     }
   }
@@ -462,18 +518,122 @@ if {$view in $corners} {
     set block [string range $body $start [expr {$end - 1}]]
     dict for {arc values} $arcs {
       lassign $arc side clock
-      set pattern "(related_pin : \"$clock\";\\s*timing_type : ${side}_rising;\\s*rise_constraint\\(scalar\\) \\x7b\\s*values\\(\")(\[^\"\]*)(\"\\);\\s*\\x7d\\s*fall_constraint\\(scalar\\) \\x7b\\s*values\\(\")(\[^\"\]*)(\"\\);)"
-      if {![regexp $pattern $block -> head rise middle fall tail]} {
+      set clock_pattern [expr {$clock eq "*" ? {[^"]+} : $clock}]
+      if {![regexp -indices "related_pin : \"$clock_pattern\";\\s*timing_type : ${side}_rising;" $block found]} {
         error "views: the model has no $side check of $name against $clock"
       }
-      set rise [expr {[dict exists $values rise] ? [dict get $values rise] : $rise}]
-      set fall [expr {[dict exists $values fall] ? [dict get $values fall] : $fall}]
-      regsub $pattern $block [string map {& \\& \\ \\\\} "$head$rise$middle$fall$tail"] block
+      set head [string range $block 0 [lindex $found 1]]
+      set next [string first "timing()" $block [lindex $found 1]]
+      set next [expr {$next < 0 ? [string length $block] : $next}]
+      set group [string range $block [expr {[lindex $found 1] + 1}] [expr {$next - 1}]]
+      set tail [string range $block $next end]
+      dict for {edge value} $values {
+        set constraint "(${edge}_constraint\\(scalar\\) \\x7b\\s*values\\(\")\[^\"\]*(\"\\);)"
+        if {![regsub $constraint $group "\\1$value\\2" group]} {
+          # write_timing_model wrote one edge only (the resets' release): the
+          # layout's other edge is added beside it
+          set other [expr {$edge eq "rise" ? "fall" : "rise"}]
+          set sibling "(${other}_constraint\\(scalar\\) \\x7b\\s*values\\(\"\[^\"\]*\"\\);\\s*\\x7d)"
+          if {![regsub $sibling $group "\\1\n        ${edge}_constraint(scalar) \x7b\n          values(\"$value\");\n        \x7d" group]} {
+            error "views: the model's $side check of $name has no constraint"
+          }
+        }
+      }
+      set block "$head$group$tail"
       incr replaced
     }
     set body [string replace $body $start [expr {$end - 1}] $block]
   }
   puts "views: $replaced setup and hold values taken from the derated layout"
+
+  # output arcs from the layout
+  # write_timing_model gives each output one arc, built from its latest path
+  # and without the resistance of the port's net. At the top, hold then read
+  # that late delay (req_ready 131 ps optimistic at SS in run close-2, where
+  # the earliest path is 118 ps shorter), and setup missed the net behind a
+  # weak driver (apb_prdata 27 ps). Each output's latest and earliest arrival
+  # are therefore measured on the layout at the port's load in the
+  # constraints, without derates, as the top derates a model's delays itself.
+  # The tool's table is shifted by the difference at that load (the model's
+  # index there is the load plus the pin's capacitance), which keeps the
+  # tool's slope over load, and the early table becomes a second arc. OpenSTA
+  # keeps one arc between two pins unless each has a condition of its own, so
+  # the arcs carry "clk | !clk" and "!clk | clk": both always hold, and no case
+  # analysis on an input can make them false.
+  proc interpolate {index values at} {
+    set index [lmap value [split $index ,] {string trim $value}]
+    set values [lmap value [split $values ,] {string trim $value}]
+    set last [expr {[llength $index] - 1}]
+    for {set k 0} {$k < $last - 1 && $at > [lindex $index [expr {$k + 1}]]} {incr k} {}
+    lassign [lrange $index $k [expr {$k + 1}]] x0 x1
+    lassign [lrange $values $k [expr {$k + 1}]] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
+  }
+  set shifted 0
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set start [string first "pin(\"$name\")" $body]
+    if {$start < 0} {
+      error "views: no pin $name in the model"
+    }
+    set end [string first "pin(" $body [expr {$start + 1}]]
+    set end [expr {$end < 0 ? [string length $body] : $end}]
+    set block [string range $body $start [expr {$end - 1}]]
+    if {[string first "timing()" $block] < 0} {
+      continue
+    }
+    if {![regexp {capacitance : ([0-9.]+);} $block -> capacitance]} {
+      error "views: no capacitance on the model's pin $name"
+    }
+    set open [string first "      timing()" $block]
+    set close [string first "\n      \}\n" $block $open]
+    if {[regexp -all {timing\(\)} $block] != 1 || $close < 0} {
+      error "views: the model's output $name has not one arc"
+    }
+    set arc [string range $block $open [expr {$close + 8}]]
+    if {![regexp {related_pin : "([^"]+)";\s*timing_type : rising_edge;} $arc -> clock]} {
+      error "views: the model's arc of $name is no rising_edge arc"
+    }
+    set at [expr {[sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]] + $capacitance}]
+
+    set offsets [dict create]
+    foreach side {late early} {
+      foreach edge {rise fall} {
+        if {![dict exists $arrivals $name $side $edge]} {
+          error "views: no $side path to the $edge of $name"
+        }
+        lassign [dict get $arrivals $name $side $edge] target arrival
+        if {$target ne $clock} {
+          error "views: the $side path to $name is timed against $target, the model against $clock"
+        }
+        if {![regexp "cell_$edge\\((\\w+)\\) \\x7b\\s*index_1\\(\"(\[^\"\]+)\"\\);\\s*values\\(\"(\[^\"\]+)\"\\);" $arc -> template index values]} {
+          error "views: no cell_$edge table in the arc of $name"
+        }
+        dict set offsets $side $edge [expr {$arrival - [interpolate $index $values $at]}]
+      }
+    }
+
+    set groups ""
+    foreach side {late early} {
+      set condition [expr {$side eq "late" ? "$clock | !$clock" : "!$clock | $clock"}]
+      set group [string map [list "timing_type : rising_edge;" "timing_type : rising_edge;\n        when : \"$condition\";"] $arc]
+      foreach edge {rise fall} {
+        regexp "(cell_$edge\\(\\w+\\) \\x7b\\s*index_1\\(\"\[^\"\]+\"\\);\\s*values\\(\")(\[^\"\]+)(\"\\);)" $group -> head values tail
+        set late_offset [dict get $offsets late $edge]
+        set offset [dict get $offsets $side $edge]
+        # the early delay never exceeds the late one
+        set values [join [lmap value [split $values ,] {
+          format %.5f [expr {min([string trim $value] + $offset, [string trim $value] + $late_offset)}]
+        }] ,]
+        regsub "(cell_$edge\\(\\w+\\) \\x7b\\s*index_1\\(\"\[^\"\]+\"\\);\\s*values\\(\")\[^\"\]+(\"\\);)" $group "\\1$values\\2" group
+      }
+      append groups $group
+    }
+    set block [string replace $block $open [expr {$close + 8}] $groups]
+    set body [string replace $body $start [expr {$end - 1}] $block]
+    incr shifted
+  }
+  puts "views: late and early arcs of $shifted outputs shifted to the layout's arrivals"
 
   # write_timing_model gives the supplies as plain inputs; they become supply
   # pins so that a top-level netlist need not connect them.
