@@ -8,8 +8,8 @@ and loads the coded bits onto the symbols of each port's two MIMO streams by
 tone map, answering the MAC's frame requests through a capacity unit. The
 block is hardened as one flat level in ASAP7 on the seven-layer stack (M1 to
 M7). Its core runs on ``clk`` at 1.0 GHz and its APB slave on ``pclk`` at
-100 MHz. The routed layout holds 58,856 placed cells and eight SRAMs (run
-close-2), and it is placed and connected at the chip level as it stands. The
+100 MHz. The routed layout holds 58,856 placed cells and eight SRAMs (runs
+close-2 and close-3), and it is placed and connected at the chip level as it stands. The
 function behind the ports is in the Frame builder specification, and the
 ports, fields and registers are in the Frame builder interface.
 
@@ -105,7 +105,7 @@ ends lie only in the gap between them, from y = 87.75 to 98.55 um. That gap
 also holds the mapper pins.
 
 The block was analysed at 68.3 mW at TT, 65.5 mW at SS and 74.7 mW at FF
-(run close-2). At TT the SRAMs take 48.4 mW, the clock 9.4 mW and leakage
+(run close-3). At TT the SRAMs take 48.4 mW, the clock 9.4 mW and leakage
 1.2 mW. The limit is 2.5% of the supply per rail, taken as the block's share
 alone. The drop is measured from the strap ends, so the chip's drop up to
 those ends comes on top of it. The table gives sign-off's static drop of the
@@ -121,22 +121,22 @@ final layout.
      - Run
    * - TT (0.70 V)
      - 2.99% (21.0 mV)
-     - 3.12% (21.8 mV)
-     - none, 0.49 points over on ``VDD`` and 0.62 on ``VSS``
-     - close-2
+     - 3.10% (21.7 mV)
+     - none, 0.49 points over on ``VDD`` and 0.60 on ``VSS``
+     - close-3
    * - SS (0.63 V)
      - 3.27% (20.6 mV)
-     - 3.34% (21.1 mV)
-     - none, 0.77 and 0.84 points over
-     - close-2
+     - 3.32% (20.9 mV)
+     - none, 0.77 and 0.82 points over
+     - close-3
    * - FF (0.77 V)
      - 3.17% (24.4 mV)
-     - 3.23% (24.9 mV)
+     - 3.23% (24.8 mV)
      - none, 0.67 and 0.73 points over
-     - close-2
+     - close-3
 
 The worst ``VDD`` drop lies at a lane 1 clock buffer near (113.9, 88.8) um at
-TT and SS, in the column over the keep-out that the south edge cannot feed,
+TT and SS, beside the VDD straps over the keep-out that the south edge cannot feed,
 and at a register clock buffer near (75.2, 119.6) um at FF. The worst ``VSS``
 drop lies at the SRAM clock buffers beside the interleavers, near (130.8,
 96.7) um, and at a lane 0 clock buffer near (121.0, 111.8) um at FF. As
@@ -160,7 +160,7 @@ Pins
 Signal pins stand on the die edge at a pitch of at least 0.192 um. North
 and south pins are on M5 and east and west pins on M4. No signal pin is on M6,
 where the M6 straps run to the east and west edges. The positions below are
-pin centres along the edge, from the final database of run close-2, and the
+pin centres along the edge, from the final database of run close-3, and the
 abstract gives each pin's shape.
 
 .. list-table::
@@ -279,13 +279,13 @@ and the block's see the same edge. The timing of the block assumes a
      - 0.360 ns
      - 0.261 ns
      - 0.207 ns
-     - close-2
+     - close-3
    * - ``pclk``
      - 10 ns
      - 0.077 ns
      - 0.055 ns
      - 0.043 ns
-     - close-2
+     - close-3
 
 The figures are the mean arrival of each clock at the block's registers that
 sign-off reported on the final layout. There the clock skew is 57 ps,
@@ -459,7 +459,7 @@ the polarity of each chain depends on its length and on the inverters in its
 path, and it is traced from the netlist. The shift simulation holds ``rst_n``
 and ``presetn`` high, traces each chain's length and polarity from the
 netlist and shifts a random pattern through all 16 chains. It passed on the
-final netlist of run close-2. Capture (``scan_en`` at 0 with ``test_mode``
+final netlist of run close-3. Capture (``scan_en`` at 0 with ``test_mode``
 at 1) has no constraint mode of its own and is not timed.
 
 SRAMs
@@ -529,41 +529,56 @@ ports, and each timing model is written in a session with one corner loaded.
      - ``frame_builder_SS.spef``, ``frame_builder_TT.spef``, ``frame_builder_FF.spef``
      - one extraction, the same in each file, because the kit has one set of RC rules
 
-The views of run close-2 measure 129.6 MB (GDS), 530 KB (abstract), 467 KB
+The views of run close-3 measure 129.6 MB (GDS), 542 KB (abstract), 680 KB
 for each timing model, 305 KB and 325 KB for the constraints of ``func`` and
 ``shift``, 7.0 MB (netlist) and 113 MB for each SPEF.
 
+How the timing models are made
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` writes each model, and ``flow/scripts/views.tcl`` then
+corrects three things that it gets wrong on this block, each seen in the
+model check of run close-2:
+
+* Inputs: the tool leaves the derates out of the setup and hold values, and
+  under ``set_max_delay`` (the resets) it counts the capture clock's latency
+  into the setup value, which the path delay does not have. Each input's
+  values are taken again from the derated paths of the layout.
+* Outputs: the tool gives each output one arc, from its latest path and
+  without the resistance of the port's net, so hold at the top read that late
+  delay. Each output's latest and earliest arrival (underated, as the top
+  derates a model's delays itself) are measured on the layout at the port's
+  load in the constraints, the tool's table is shifted to each, and the early
+  table becomes a second arc. The arcs carry the conditions
+  ``clk | !clk`` and ``!clk | clk``: both always hold, and OpenSTA keeps two
+  arcs between the same pins only when their conditions differ. Only OpenSTA
+  has read the models; another timer's reading of the two arcs is not tested.
+* The supplies become supply pins.
+
+At the constraints' loads the outputs therefore agree with the flat design by
+construction. At other loads each table keeps the tool's slope over load,
+which the check below does not test.
+
 Two scripts check the views, and each was seen to fail on a bad input.
-``scripts/check_abstract.py`` passed on run close-2: the abstract is the die's
-size, its 690 signal pins match the netlist and the models, it has no M8, M9,
-V7 or V8, and its straps lie on the chip's pattern. ``make check-model``
+``scripts/check_abstract.py`` checks that the abstract is the die's size, that
+its 690 signal pins match the netlist and the models, that it has no M8, M9, V7
+or V8, and that its straps lie on the chip's pattern. ``make check-model``
 (``scripts/check_timing_model.sh``) times each model in a fresh session
 against the handed-off constraints and compares each port group's worst setup
-and hold slack with the flat routed design, within 5 ps. It **failed** on run
-close-2:
-
-* Inputs other than the resets agree within 5 ps at SS and FF, most within 1 ps.
-* Outputs: the model gives 4 to 18 ps more hold slack than the flat design at
-  SS and FF on ``map_*``, ``rsp_*``, ``seg_slot_free``, ``tm_slot_free`` and
-  the APB outputs, and 60 to 131 ps more on ``req_ready`` and ``tm_ready``;
-  setup on outputs agrees within 5 ps except ``rsp_data`` (+10 ps),
-  ``scan_out`` (+21 ps) and ``apb_prdata`` (+27 ps at SS).
-* The recovery checks of ``rst_n`` and ``presetn`` are 38 to 307 ps more
-  generous in the model.
-
-The output hold differences are about the early derate (5%) of the
-clock-to-output path, which ``write_timing_model`` leaves out; the other
-differences have no cause found yet. Until this is mended, time hold at the
-block's outputs and the resets' recovery from the netlist and SPEF, not from
-the models. The models serve setup at the inputs and outputs within the
-differences above.
+and hold slack with the flat routed design, within 5 ps. In run close-3 it
+passed at SS and FF: every output group within 0.1 ps, the resets' recovery
+within 0.2 ps, and the inputs within 3.5 ps (``scan_in`` hold, 3.5 ps
+pessimistic in the model at SS and 3.4 ps at FF; ``tm_data`` setup 1.9 ps
+optimistic at SS). In run close-2, before these corrections, 21 port groups at
+SS and 19 at FF were outside 5 ps, up to 131 ps on output hold and 307 ps on
+recovery.
 
 Status
 ------
 
-The block is not signed off. The last whole sign-off (run close-2, commit
-``ba6e8b7``) ended ``SIGNOFF OPEN`` (29 checks passed, ir open): every check passed but static IR
-drop, which stands in the pending list.
+The block is not signed off. The last whole sign-off (run close-3, commit
+``73660cb``) ended ``SIGNOFF OPEN`` (28 checks passed, ir open): every check
+passed but static IR drop, which stands in the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -573,20 +588,22 @@ drop, which stands in the pending list.
      - Limit
      - Cause
    * - static drop, ``VDD`` and ``VSS``
-     - 2.99% and 3.12% at TT; worst 3.34% (``VSS`` at SS), as tabled under Power
+     - 2.99% and 3.10% at TT; worst 3.32% (``VSS`` at SS), as tabled under Power
      - 2.5%
-     - the M6/M7 mesh in the column that the keep-out cuts off the south edge, and the current of the lane and SRAM clock buffers there, after three attempts of different kinds
+     - the M6/M7 mesh beside the straps that the keep-out cuts off the south edge and in the middle of the die, and the current of the lane and SRAM clock buffers there, after three attempts of different kinds
 
 Further open items:
 
-* The timing models fail the project's model check, as described under
-  Hand-off views; time hold at the outputs from the netlist and SPEF.
-* Setup and hold margins are 16 ps and 6 ps (run close-2), with SRAM timing
+* Setup and hold margins are 16 ps and 6 ps (run close-3), with SRAM timing
   from typical views only.
 * Sign-off checks 88 of the deck's 437 windows and found 0 markers there. The
-  kit's metal and via rules over the whole GDS found 287 M4.W.3, M4.S.2 and
-  M1.S.4-5 markers outside those windows, nearly all at the lane 1 block
-  buffer's pin edge, not yet analysed (run close-2).
+  kit's metal and via rules over the whole GDS (``make klayout-beol``) found,
+  outside the rules that sign-off does not judge, one M1.S.4-5 marker at
+  (99.63, 85.17), between a router's V1 pad and a cell's M1; 9,949 unnamed
+  off-grid markers were not analysed (run close-3).
+* The timing models match the flat design at the constraints' loads; their
+  slope over other loads is ``write_timing_model``'s and is not checked, and
+  only OpenSTA has read them.
 * Two surviving mutants cannot be observed at any port (the lanes' clock-gate
   enable and the order of the halves of a tone-map word, which is only summed).
 * A bit loader that waits for a missing tone map, or for one port's credits,

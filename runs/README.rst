@@ -153,3 +153,12 @@ column.
      - 0
      - 0 in 88 of 437 windows
      - core 40,769, cells 8,313 um2
+   * - ``close-3.rst``
+     - ``73660cb``
+     - close-2's routed database; finish stage removes 241 SRAM stacks at the pin edges; timing models with late and early output arcs; views, routed checks and the whole sign-off, OPEN (ir)
+     - +0.016 (SS)
+     - 0
+     - +0.006 (FF)
+     - 0
+     - 0 in 88 of 437 windows; whole GDS: 1 marker of a judged rule (M1.S.4-5)
+     - core 40,769, cells 8,313 um2

@@ -1,0 +1,256 @@
+Run close-3: SRAM stacks at the pin edges, corrected timing models, and the whole sign-off
+=========================================================================================
+
+Close-2's routed database (``5_3_eco.odb``, clone ``/work/run2`` at
+``ba6e8b7``) was kept, and only the stages after the ECO ran again, on the
+scripts of ``73660cb``: the finish stage with its new removal of SRAM stacks,
+then the GDS and every hand-off view. Placement, the clock tree and all
+routing are close-2's, so timing is unchanged up to the views.
+
+.. list-table:: Stages (8 threads; the corner views ran three at a time)
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time
+   * - finish
+     - fill in all 2,062 rows; 474 rail stack V1 vias removed (as in close-2); SRAM stacks removed: 109 at a supply bar's end and 132 beside a signal pin, 1,205 shapes
+     - 262 s
+   * - hand-off views
+     - GDS, abstract, netlist, parasitics; constraints of both modes; models at SS, TT and FF
+     - 107 s, then 74 and 80 s, then 331 to 338 s
+   * - metal and via rules over the whole GDS (``scripts/klayout_beol.sh``)
+     - 526,578 markers in 12 rules, none of them M4.W.3 or M4.S.2
+     - 1,328 s beside the views and the sign-off
+
+The SRAM stacks at the pin edges
+--------------------------------
+
+Close-2's whole-GDS run found 218 M4.W.3 and 68 M4.S.2 markers outside
+sign-off's sampled windows. All 218 M4.W.3 markers are the two vertical edges
+of 109 M4 pads, each 0.22 um wide and 96 nm tall, at x = 113.688 to 113.908
+um on both block buffers (the lane 0 and lane 1 SRAMs, mirrored, pins on the
+east edge at x = 113.932 to 113.956). The pad is the bottom of the SRAM
+grid's M4 to M7 stack where an M7 finger (x = 113.688 to 114.232) crosses the
+end of the SRAM's M4 supply bar, which stops 48 nm inside the macro's edge;
+pdngen cuts the pad to the overlap and gives it the bar's height. The deck
+forbids an M4 narrower than 481 nm whose vertical extent is an even multiple
+of 24 nm. The pads' east edges stood 36 nm from the router's M4 wires into the
+signal pins (66 of the M4.S.2 markers). The other 2 M4.S.2 markers are a
+full-width pad at a tone-map SRAM's pin edge (x = 189.288), 37 nm from the
+router's wire into a pin whose row a VSS bar shares. The fakerams have no
+layout, so nothing merges with these pads in the GDS.
+
+The finish stage now removes each such stack whole (its V4, V5 and V6 arrays
+and the M5 and M6 pads within the pad's outline): the narrow pads, and every
+pad within 40 nm of a connected signal pin of its SRAM (132, all on the first
+finger of the two tone-map SRAMs, of which only the 2 above had a wire within
+40 nm; the rest depended on where the router ended its wire). Every bar keeps
+the stacks of its other fingers.
+
+Markers per rule over the whole GDS (6_final.gds), counted from the report
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - close-2
+     - close-3
+     - Among the rules that sign-off does not judge
+   * - V6.M7.AUX.2
+     - 345,870
+     - 345,015
+     - yes
+   * - V2.M3.AUX.2
+     - 81,406
+     - 81,406
+     - yes
+   * - V5.M6.AUX.2
+     - 58,311
+     - 58,070
+     - yes
+   * - V4.M5.AUX.2
+     - 29,887
+     - 29,514
+     - yes
+   * - (no rule name; off-grid triangles on quarter nanometres)
+     - 9,949
+     - 9,949
+     - not known
+   * - V1.S.4
+     - 1,779
+     - 1,779
+     - yes
+   * - M1.S.6
+     - 520
+     - 520
+     - yes
+   * - M4.W.3
+     - 218
+     - 0
+     - **no**
+   * - M4.S.5
+     - 206
+     - 206
+     - yes
+   * - M4.S.3
+     - 194
+     - 75
+     - yes
+   * - M4.S.2
+     - 68
+     - 0
+     - **no**
+   * - M5.S.5
+     - 26
+     - 26
+     - yes
+   * - M4.S.4
+     - 17
+     - 17
+     - yes
+   * - M1.S.4-5
+     - 1
+     - 1
+     - **no**
+
+One marker of a rule that sign-off judges remains: M1.S.4-5 at (99.63, 85.17),
+the 30.2 nm corner-to-corner gap (17 nm by 25 nm) between a V1 landing pad of
+the router (18 by 22 nm) and a corner of an ``AO31x2_ASAP7_75t_R`` cell's own
+M1, against 31 nm. The technology LEF does not carry this rule, so the router
+cannot see it. It is listed as open. The 9,949 unnamed markers were not
+analysed.
+
+Timing models
+-------------
+
+The model check failed in close-2 on 21 port groups at SS and 19 at FF. Its
+causes, found on small test netlists and on the flat routed design:
+
+* ``write_timing_model`` gives an output one arc, from its latest path, and
+  the top used it for hold as well: ``req_ready``'s earliest path is 118 ps
+  shorter than its latest at SS.
+* The arc leaves out the resistance of the port's net. An ``INVx1`` drives
+  ``apb_prdata[0]`` over a long net with a 177 ps slew at the port, and setup
+  read 27 ps optimistic.
+* Under ``set_max_delay`` the resets' paths end at a gate's pin (``rst_n``)
+  or a recovery check (``presetn``), where the required time is the delay
+  less the check, without the capture clock's latency; the tool's setup value
+  counted that latency in.
+
+The views script now takes each output's latest and earliest arrival from the
+layout at the constraint load, before ``write_timing_model`` (after it, the
+same session read ``map_data[0]`` 20 ps early), shifts the tool's table to
+each, and writes the early table as a second arc (``doc/integration.rst``,
+Hand-off views). The inputs' path-delay ends take the data path plus the check.
+Loads changed by ``set_load`` in one session moved a port's arrival by
+nothing between 0 and 5 fF, so the tables are not measured load by load.
+
+``make check-model`` on the new views, against the flat routed design at each
+corner (model minus flat, ps; the worst group of each kind):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - outputs (19 groups)
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - ``rst_n``, ``presetn`` (recovery)
+     - +0.2, +0.1
+     - untimed
+     - +0.2, +0.1
+     - untimed
+   * - other inputs (23 groups)
+     - +1.9 (``tm_data``)
+     - -3.5 (``scan_in``)
+     - +1.2 (``map_credit``)
+     - -3.4 (``scan_in``)
+
+Both corners pass, every group within the check's 5 ps. The outputs agree by
+construction at the constraint loads; what the check shows for them is that
+the top reads the late arc for setup and the early one for hold, with the
+derates applied.
+
+Routed checks and the whole sign-off
+------------------------------------
+
+In the clone at ``73660cb``, ``make final`` and ``make views`` found every
+stage up to date, and ``make power-sources`` found the committed feed points
+equal to the final layout's. ``make routed-checks`` and the whole sign-off
+then ran side by side (``make signoff`` runs them one after the other):
+
+* ``make routed-checks`` passed in 1,663 s: the layout cases, the own checks
+  (16 chains shift, no unknown after reset, no shape on M8, M9, V7 or V8,
+  SLVT 10.82% of standard cells), the abstract check, the model check at SS
+  and FF, and each of the seven scripts on its bad input.
+* ``signoff run signoff/frame_builder.toml -j 8 --record`` took 1,967 s::
+
+    PASS  rebuilt      6 of 6 items passed, 3 s
+    PASS  slack        39 of 39 items passed, 692 s
+    OPEN  ir           0 of 2 items passed, 1680 s
+            fail drop/VDD: 2.9946 % (at most 2.5), 21 mV at clkbuf_3_5__f_g_lane[1].u_lane.gated_clk (113.94, 88.83)
+            fail drop/VSS: 3.1019 % (at most 2.5), 21.7 mV at clkbuf_sram_3 (130.788, 96.66)
+    PASS  drc          3 of 3 items passed, 1888 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN frame_builder (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, levels, faults, record
+
+  The 16 figures equal those of close-2 in ``runs/signoff.csv``, which the run
+  left unchanged: setup +0.016491 ns (SS), hold +0.006306 ns (FF), recovery
+  +0.117 ns, 68.326 mW, 378,882 um of wire.
+
+The drop at SS and FF (``signoff/drop_ss.toml`` and ``drop_ff.toml``,
+``--only power,ir``, 737 s and 785 s, on 4 threads each)::
+
+    SS: fail drop/VDD: 3.2744 % (at most 2.5), 20.6 mV at clkbuf_3_5__f_g_lane[1].u_lane.gated_clk (113.94, 88.83)
+    SS: fail drop/VSS: 3.3211 % (at most 2.5), 20.9 mV at clkbuf_sram_3 (130.788, 96.66)
+    FF: fail drop/VDD: 3.1688 % (at most 2.5), 24.4 mV at clkbuf_6_30__f_clk_regs (75.222, 119.61)
+    FF: fail drop/VSS: 3.2257 % (at most 2.5), 24.8 mV at clkbuf_3_0_0_g_lane[0].u_lane.gated_clk (120.96, 111.78)
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - signoff-2
+     - pdn-2
+     - close-2
+     - close-3
+   * - drop VDD / VSS, TT
+     - 6.81% / 5.56%
+     - 5.07% / 3.87%
+     - 2.99% / 3.12%
+     - 2.99% / 3.10%
+   * - drop VDD / VSS, SS
+     - not run
+     - 5.48% / 4.24%
+     - 3.27% / 3.34%
+     - 3.27% / 3.32%
+   * - drop VDD / VSS, FF
+     - not run
+     - 5.03% / 3.85%
+     - 3.17% / 3.23%
+     - 3.17% / 3.23%
+   * - whole-GDS markers of rules that sign-off judges
+     - not run
+     - not run
+     - 287 (M4.W.3, M4.S.2, M1.S.4-5)
+     - 1 (M1.S.4-5)
+   * - timing model check
+     - not built
+     - not built
+     - fails (21 groups at SS, 19 at FF)
+     - passes at SS and FF
+
+The stacks' removal took about 0.02 points off ``VSS`` at TT and SS; ``VDD``
+and FF did not move at the shown precision. The drop is the one open item,
+with its three attempts in ``signoff/pending`` and runs drop-1, close-1 and
+close-2. The layout picture drawn by ``scripts/layout_picture.tcl`` from
+close-3's final database is the same file, byte for byte, as close-2's
+(``runs/close-2.png``): the removed stacks do not show at its scale.
