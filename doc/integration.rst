@@ -599,8 +599,7 @@ Further open items:
 * Sign-off checks 88 of the deck's 437 windows and found 0 markers there. The
   kit's metal and via rules over the whole GDS (``make klayout-beol``) found,
   outside the rules that sign-off does not judge, one M1.S.4-5 marker at
-  (99.63, 85.17), between a router's V1 pad and a cell's M1; 9,949 unnamed
-  off-grid markers were not analysed (run close-3).
+  (99.63, 85.17), between a router's V1 pad and a cell's M1 (run close-3).
 * The timing models match the flat design at the constraints' loads; their
   slope over other loads is ``write_timing_model``'s and is not checked, and
   only OpenSTA has read them.

@@ -20,7 +20,7 @@ routing are close-2's, so timing is unchanged up to the views.
      - GDS, abstract, netlist, parasitics; constraints of both modes; models at SS, TT and FF
      - 107 s, then 74 and 80 s, then 331 to 338 s
    * - metal and via rules over the whole GDS (``scripts/klayout_beol.sh``)
-     - 526,578 markers in 12 rules, none of them M4.W.3 or M4.S.2
+     - 526,578 markers in 12 rules; of the rules that sign-off judges, only M1.S.4-5 (1)
      - 1,328 s beside the views and the sign-off
 
 The SRAM stacks at the pin edges
@@ -74,10 +74,10 @@ database:
      - 29,887
      - 29,514
      - yes
-   * - (no rule name; off-grid triangles on quarter nanometres)
+   * - M1.S.2 (the deck names its output with two spaces)
      - 9,949
      - 9,949
-     - not known
+     - yes
    * - V1.S.4
      - 1,779
      - 1,779
@@ -119,8 +119,14 @@ One marker of a rule that sign-off judges remains: M1.S.4-5 at (99.63, 85.17),
 the 30.2 nm corner-to-corner gap (17 nm by 25 nm) between a V1 landing pad of
 the router (18 by 22 nm) and a corner of an ``AO31x2_ASAP7_75t_R`` cell's own
 M1, against 31 nm. The technology LEF does not carry this rule, so the router
-cannot see it. It is listed as open. The 9,949 unnamed markers were not
-analysed.
+cannot see it. It is listed as open. The 9,949 markers that close-2 listed
+without a rule name are M1.S.2: the kit's deck writes that rule under a name
+of two spaces (its description starts with M1.S.2), and sign-off's own run of
+the deck counts M1.S.2 among the 16 rules that stock blocks break too (4,291
+of its 139,113 unjudged markers in the sampled windows). The script now takes
+such a rule's name from its description. Given a GDS that does not exist, or
+a file that is not a GDS, ``scripts/klayout_beol.sh`` fails (``klayout_beol:
+FAIL cannot read /tmp/none.gds``; ``klayout_beol: FAIL klayout returned 1``).
 
 Timing models
 -------------

@@ -55,12 +55,24 @@ root = ET.parse(sys.argv[1]).getroot()
 items = root.find("items")
 if items is None:
     sys.exit("no items element")
+# The deck writes M1.S.2 under a name of two spaces; a blank name takes the
+# rule from the start of its description.
+names = {}
+for category in root.iter("category"):
+    name = category.find("name")
+    description = category.find("description")
+    if name is not None and name.text is not None:
+        label = name.text
+        if not label.strip() and description is not None and description.text:
+            label = description.text.split(" :")[0].strip() + " (unnamed in the deck)"
+        names[name.text] = label
 counts = collections.Counter()
 for item in items:
     category = item.find("category")
     if category is None or category.text is None:
         sys.exit("an item without a category")
-    counts[category.text.strip("'")] += 1
+    key = category.text.strip("'")
+    counts[names.get(key, key)] += 1
 for rule, count in sorted(counts.items(), key=lambda entry: (-entry[1], entry[0])):
     print(f"klayout_beol: {rule} {count}")
 print(f"klayout_beol: {sum(counts.values())} markers in {len(counts)} rules")
