@@ -118,8 +118,8 @@ database:
 One marker of a rule that sign-off judges remains: M1.S.4-5 at (99.63, 85.17),
 the 30.2 nm corner-to-corner gap (17 nm by 25 nm) between a V1 landing pad of
 the router (18 by 22 nm) and a corner of an ``AO31x2_ASAP7_75t_R`` cell's own
-M1, against 31 nm. The technology LEF does not carry this rule, so the router
-cannot see it. It is listed as open. The 9,949 markers that close-2 listed
+M1, against 31 nm. The technology LEF does not carry this rule (its M1 corner
+spacing is 18 nm), so the router cannot see it. It is listed as open. The 9,949 markers that close-2 listed
 without a rule name are M1.S.2: the kit's deck writes that rule under a name
 of two spaces (its description starts with M1.S.2), and sign-off's own run of
 the deck counts M1.S.2 among the 16 rules that stock blocks break too (4,291
