@@ -254,6 +254,37 @@ The drop at SS and FF (``signoff/drop_ss.toml`` and ``drop_ff.toml``,
      - fails (21 groups at SS, 19 at FF)
      - passes at SS and FF
 
+What limits the drop was measured with ``scripts/ir_probe.tcl`` (the flow's
+own drop analysis, fed at sign-off's points with sign-off's instance powers,
+one thread each) on close-3's final database, halving one layer's resistance
+at a time, which stands for twice its metal. The base case equals sign-off's
+figures at TT.
+
+.. list-table:: Worst drop at TT, mV (per cent of 0.70 V)
+   :header-rows: 1
+
+   * - Case
+     - ``VDD``
+     - ``VSS``
+   * - close-3 as built
+     - 20.96 (2.99%)
+     - 21.71 (3.10%)
+   * - M1 rails at half resistance
+     - 19.17 (2.74%)
+     - 18.95 (2.71%)
+   * - M6 at half resistance
+     - 19.89 (2.84%)
+     - 20.36 (2.91%)
+   * - M7 at half resistance
+     - 17.92 (2.56%)
+     - 15.13 (2.16%)
+
+M7 already carries five 0.544 um fingers of each net every 10.8 um, half of
+the layer, and the deck allows no M7 shape wider than 0.64 um. Even twice that
+metal would leave ``VDD`` above 2.5%, and no single layer's doubling brings
+both rails under the limit, so the miss is set by the mesh's metal share and
+the current it carries, as ``signoff/pending`` says.
+
 The stacks' removal took about 0.02 points off ``VSS`` at TT and SS; ``VDD``
 and FF did not move at the shown precision. The drop is the one open item,
 with its three attempts in ``signoff/pending`` and runs drop-1, close-1 and
