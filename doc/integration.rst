@@ -578,7 +578,8 @@ Status
 
 The block is not signed off. The last whole sign-off (run close-3, commit
 ``73660cb``) ended ``SIGNOFF OPEN`` (28 checks passed, ir open): every check
-passed but static IR drop, which stands in the pending list.
+passed but static IR drop, which stands in the pending list. The release run
+of release 1.0 (commit ``18d54d4``) ended ``SIGNOFF FAIL`` on the drop alone.
 
 .. list-table::
    :header-rows: 1

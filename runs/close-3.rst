@@ -291,3 +291,25 @@ with its three attempts in ``signoff/pending`` and runs drop-1, close-1 and
 close-2. The layout picture drawn by ``scripts/layout_picture.tcl`` from
 close-3's final database is the same file, byte for byte, as close-2's
 (``runs/close-2.png``): the removed stacks do not show at its scale.
+
+Release run
+-----------
+
+``signoff run signoff/frame_builder.toml --release -j 6`` on ``18d54d4`` (the
+commit of this record's first version), in the same clone, 2,315 s::
+
+    FAIL  ir           0 of 2 items passed, 1570 s
+            fail drop/VDD: 2.9946 % (at most 2.5), 21 mV at clkbuf_3_5__f_g_lane[1].u_lane.gated_clk (113.94, 88.83) [open: ...]
+            fail drop/VSS: 3.1019 % (at most 2.5), 21.7 mV at clkbuf_sram_3 (130.788, 96.66) [open: ...]
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL frame_builder (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, levels, faults
+
+The pending rows do not hold under the release bars, so the drop fails there;
+every other check passed. ``18d54d4`` carries the tag ``1.0``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``18d54d4`` with an empty ``HOME`` passed in
+1,672 s (27 min 52 s), with the release run and the drop probes sharing the
+machine; placement took 802 s of it.
