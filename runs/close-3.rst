@@ -36,16 +36,16 @@ end of the SRAM's M4 supply bar, which stops 48 nm inside the macro's edge;
 pdngen cuts the pad to the overlap and gives it the bar's height. The deck
 forbids an M4 narrower than 481 nm whose vertical extent is an even multiple
 of 24 nm. The pads' east edges stood 36 nm from the router's M4 wires into the
-signal pins (66 of the M4.S.2 markers). The other 2 M4.S.2 markers are a
-full-width pad at a tone-map SRAM's pin edge (x = 189.288), 37 nm from the
-router's wire into a pin whose row a VSS bar shares. The fakerams have no
+signal pins (66 of the M4.S.2 markers). The other 2 M4.S.2 markers are the
+facing edges of a full-width pad at a tone-map SRAM's pin edge (x = 189.288)
+and of the router's wire, 37 nm away, into a pin whose row a VSS bar shares. The fakerams have no
 layout, so nothing merges with these pads in the GDS.
 
 The finish stage now removes each such stack whole (its V4, V5 and V6 arrays
 and the M5 and M6 pads within the pad's outline): the narrow pads, and every
 pad within 40 nm of a connected signal pin of its SRAM (132, all on the first
-finger of the two tone-map SRAMs, of which only the 2 above had a wire within
-40 nm; the rest depended on where the router ended its wire). Every bar keeps
+finger of the two tone-map SRAMs, of which only the one above had a wire
+within 40 nm; the rest depended on where the router ended its wire). Every bar keeps
 the stacks of its other fingers.
 
 Markers per rule over the whole GDS (6_final.gds), counted from the report
