@@ -562,7 +562,8 @@ which the check below does not test.
 Two scripts check the views, and each was seen to fail on a bad input.
 ``scripts/check_abstract.py`` checks that the abstract is the die's size, that
 its 690 signal pins match the netlist and the models, that it has no M8, M9, V7
-or V8, and that its straps lie on the chip's pattern. ``make check-model``
+or V8, and that its straps lie on the chip's pattern; it passed on run
+close-3. ``make check-model``
 (``scripts/check_timing_model.sh``) times each model in a fresh session
 against the handed-off constraints and compares each port group's worst setup
 and hold slack with the flat routed design, within 5 ps. In run close-3 it
