@@ -312,4 +312,5 @@ CI
 
 ``.ci/run`` on a clean clone of ``18d54d4`` with an empty ``HOME`` passed in
 1,672 s (27 min 52 s), with the release run and the drop probes sharing the
-machine; placement took 802 s of it.
+machine; placement took 802 s of it. On ``f795243``, with the machine
+otherwise idle, it passed in 1,181 s (19 min 41 s), placement 572 s.
