@@ -48,6 +48,16 @@ finger of the two tone-map SRAMs, of which only the one above had a wire
 within 40 nm; the rest depended on where the router ended its wire). Every bar keeps
 the stacks of its other fingers.
 
+.. image:: close-3.png
+   :width: 480
+
+The lane 1 block buffer's pin edge in close-3's final GDS, x = 110.6 to 116.0
+um and y = 99.8 to 103.4 um, drawn by ``scripts/gds_zoom.py``: M4 red, V4
+black, M5 green and M7 blue outlines. On the left, two M7 fingers over the
+SRAM keep their stacks on the 96 nm supply bars. The finger from x = 113.688
+um crosses the bars' ends; its stacks are gone, and only the router's M4
+wires into the signal pins remain at the macro's edge (x = 113.956 um).
+
 Markers per rule over the whole GDS (6_final.gds), counted from the report
 database:
 
@@ -290,7 +300,8 @@ and FF did not move at the shown precision. The drop is the one open item,
 with its three attempts in ``signoff/pending`` and runs drop-1, close-1 and
 close-2. The layout picture drawn by ``scripts/layout_picture.tcl`` from
 close-3's final database is the same file, byte for byte, as close-2's
-(``runs/close-2.png``): the removed stacks do not show at its scale.
+(``runs/close-2.png``): the removed stacks do not show at its scale, so
+``runs/close-3.png`` is a window of the GDS at the pin edge instead.
 
 Release run
 -----------
