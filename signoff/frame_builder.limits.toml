@@ -13,9 +13,16 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# SRAM power estimates for the drop analysis
+# SRAM power in the drop analysis. The specification counts each SRAM at its
+# estimate: 5 mW for a 256x256, 3 mW for a 256x128 and 2 mW for a 256x64.
+# The check adds macro_mw to the power that the kit's SRAM model gives the
+# instance, and that model gives every size the same 1.345 pJ per clock edge:
+# 2.69 mW for an SRAM clocked on every cycle at 1.0 GHz. Each macro_mw is
+# therefore the estimate less 2.69 mW. The 256x64's model alone already draws
+# more than its 2 mW estimate, so it adds nothing. These figures hold while
+# every SRAM is clocked on every cycle.
 [power]
-macro_mw = { fakeram7_256x256 = 5.0, fakeram_256x128 = 3.0, fakeram_256x64 = 2.0 }
+macro_mw = { fakeram7_256x256 = 2.31, fakeram_256x128 = 0.31, fakeram_256x64 = 0.0 }
 
 # clocks
 [[timing.clock]]
