@@ -41,16 +41,40 @@ layout-check: place
 ci: model-test function place early layout-check
 
 # full sign-off
-# The layout is rebuilt to GDS, ECO round included, from whatever stage
-# changed; then the project's own checks and the whole sign-off run. Every
-# part runs, whatever fails first, and the target fails if any part did.
+# The layout and its views are rebuilt, ECO round included, from whatever
+# stage changed; then the project's own checks (log in
+# build/signoff/routed-checks.log) run beside the whole sign-off, and the
+# drop check follows on sign-off's power table. Every part runs, whatever
+# fails first, and the target fails if any part did.
 FINAL_DB := $(FLOW_RESULTS)/6_final.odb
 POWER_SOURCES := signoff/power_sources.toml
 SIGNOFF_OUT ?= build/signoff/full
 # for example --record, to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: power-sources routed-checks signoff
+.PHONY: power-sources routed-checks signoff drop-check drop-corners
+
+# static drop, in place of sign-off's drop check while that stops on the
+# limits' macro_mw of zero; the power table is the one that sign-off's power
+# check writes at the same corner
+DROP_CORNER ?= TT
+DROP_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
+drop-check:
+	$(REPO_ROOT)/scripts/drop_check.sh $(FINAL_DB) $(DROP_TABLE) \
+	  $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(DROP_CORNER)_nldm_220122.lib.gz $(CHECKS_DIR)/drop_$(DROP_CORNER)
+
+# the power tables at SS and FF, then the drop at each
+drop-corners: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p build/signoff; failed=""; \
+	for corner in SS FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  signoff run signoff/drop_$$lower.toml --only power,ir -j 4 --out build/signoff/drop-$$lower > build/signoff/drop-$$lower.log 2>&1; \
+	  tail -n 6 build/signoff/drop-$$lower.log; \
+	  $(MAKE) --no-print-directory drop-check DROP_CORNER=$$corner DROP_TABLE=build/signoff/drop-$$lower/power/instances.tsv \
+	    || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "drop-corners: FAIL$$failed"; exit 1; fi; \
+	echo "drop-corners: pass"
 
 # The feed points are generated from the final database; the committed file
 # must equal the one generated from the layout being signed off.
@@ -79,11 +103,16 @@ routed-checks: $(FLOW_RESULTS)/6_final.gds
 
 signoff:
 	@start=$$(date +%s); failed=""; \
-	$(MAKE) --no-print-directory final || { echo "signoff: the layout did not build"; exit 1; }; \
-	echo "signoff: layout built in $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) --no-print-directory power-sources || failed="$$failed power-sources"; \
-	$(MAKE) --no-print-directory routed-checks || failed="$$failed routed-checks"; \
+	$(MAKE) --no-print-directory final views || { echo "signoff: the layout did not build"; exit 1; }; \
+	echo "signoff: layout and views built in $$(( $$(date +%s) - start )) s"; \
+	mkdir -p build/signoff; \
+	( status=0; $(MAKE) --no-print-directory power-sources || status=1; \
+	  $(MAKE) --no-print-directory routed-checks || status=1; exit $$status ) \
+	  > build/signoff/routed-checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	wait $$checks || failed="$$failed routed-checks"; \
+	grep -E '^(power-sources|routed-checks|own-checks|check-cases|abstract|views-compare):' build/signoff/routed-checks.log; \
+	$(MAKE) --no-print-directory drop-check DROP_CORNER=TT DROP_TABLE=$(SIGNOFF_OUT)/power/instances.tsv || failed="$$failed drop-check"; \
 	echo "signoff: took $$(( $$(date +%s) - start )) s in all"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: every part ran; the verdict is the last line of the sign-off run above"

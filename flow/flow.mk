@@ -55,7 +55,11 @@ CONSTRAINT_FILES := $(wildcard $(REPO_ROOT)/constraints/*.sdc $(REPO_ROOT)/const
 STAGE_NAMES := floorplan scan_swap pdn place scan_stitch cts route eco finish views
 STAGE_COMMON := $(filter-out $(foreach name,$(STAGE_NAMES),$(REPO_ROOT)/flow/scripts/$(name).tcl),$(wildcard $(REPO_ROOT)/flow/scripts/*.tcl))
 STAGE_INPUTS := $(PLATFORM_MANIFEST) $(FLOW_SDC) $(CONSTRAINT_FILES) $(STAGE_COMMON) $(REPO_ROOT)/flow/run_stage.sh
-STAGE_SETTINGS := $(ASAP7_USE_VT) $(FLOW_HOME)
+# Results repeat only at a fixed thread count and tool build, so both belong
+# to every stage's hash.
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | tr -c 'A-Za-z0-9.+_-' _)
+YOSYS_VERSION := $(shell yosys -V 2>/dev/null | tr -c 'A-Za-z0-9.+_-' _)
+STAGE_SETTINGS := $(ASAP7_USE_VT) $(FLOW_HOME) threads=$(FLOW_THREADS) openroad=$(OPENROAD_VERSION)
 
 .PHONY: FORCE platform synth floorplan place cts route final views cells clean-flow
 FORCE:
@@ -84,7 +88,7 @@ ORFS_SYNTH := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makef
 
 $(HASH_DIR)/yosys.sha: $(PLATFORM_MANIFEST) FORCE
 	@$(HASH) $@ $(VERILOG_FILES) $(PLATFORM_MANIFEST) $(REPO_ROOT)/flow/config.mk $(REPO_ROOT)/flow/sources.mk \
-	  -- $(ASAP7_USE_VT) $(SYNTH_ARGS) $(ABC_AREA) $(DONT_USE_CELLS) $(FLOW_HOME)
+	  -- $(ASAP7_USE_VT) $(SYNTH_ARGS) $(ABC_AREA) $(DONT_USE_CELLS) $(FLOW_HOME) threads=$(FLOW_THREADS) yosys=$(YOSYS_VERSION)
 
 $(FLOW_RESULTS)/1_synth.v: $(HASH_DIR)/yosys.sha
 	rm -rf $(ORFS_RESULTS) $(ORFS_REPORTS) $@

@@ -93,4 +93,9 @@ check-cases:
 	  > $(CASES_DIR)/model_slow_input.make.log 2>&1 \
 	  || { echo "check-cases: no altered model, see $(CASES_DIR)/model_slow_input.make.log"; exit 1; }
 	@$(call expect_failure,model_slow_input,$(MODEL_LIBS) MODEL_WORK=$(CASES_DIR)/timing_model $(REPO_ROOT)/scripts/check_timing_model.sh $(CHECKS_VIEWS) $(CASES_DIR)/model_slow_input.lib,req_valid input .*FAIL)
-	@echo "check-cases: all seven checks fail on their bad inputs"
+	@$(REPO_ROOT)/tests/cases/drop_single_feed.sh signoff/power_sources.toml $(CASES_DIR)/drop_single_feed.toml \
+	  $(CASES_DIR)/drop_single_feed.tsv > $(CASES_DIR)/drop_single_feed.make.log 2>&1 \
+	  || { echo "check-cases: no single feed, see $(CASES_DIR)/drop_single_feed.make.log"; exit 1; }
+	@$(call expect_failure,drop_single_feed,$(REPO_ROOT)/scripts/drop_check.sh $(checks_db) $(CASES_DIR)/drop_single_feed.tsv \
+	  $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz $(CASES_DIR)/drop $(CASES_DIR)/drop_single_feed.toml,FAIL VDD [0-9.]*% at .* above)
+	@echo "check-cases: all eight checks fail on their bad inputs"

@@ -8,7 +8,7 @@
 #
 # usage: INPUT_DB=x.odb POWER_TSV=instances.tsv NET=VDD \
 #          [SOURCES=signoff/power_sources.toml] [SCALE="M6 0.001 V6 0.001"] \
-#          [ZERO=macros|cells] [VOLTAGE_OUT=v.csv] \
+#          [ZERO=macros|cells] [VOLTAGE_OUT=v.csv] [VOLTS=0.63] \
 #          openroad -exit -no_init -threads 1 scripts/ir_probe.tcl
 # SCALE multiplies the resistance of the named layers (a factor near zero
 # makes them ideal, so the fall in drop is their share). ZERO drops the power
@@ -21,7 +21,9 @@ foreach name {INPUT_DB POWER_TSV NET} {
   }
 }
 set sources_file [expr {[info exists ::env(SOURCES)] ? $::env(SOURCES) : "signoff/power_sources.toml"}]
-set volts 0.7
+# The drop check draws each instance's current at the corner's own supply
+# (0.63 V at SS, 0.77 V at FF) and gives the drop as a share of it.
+set volts [expr {[info exists ::env(VOLTS)] ? $::env(VOLTS) : 0.7}]
 
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]

@@ -82,14 +82,17 @@ for {set pair 0} {2.16 + $pair * 10.8 < $die_width} {incr pair} {
 }
 
 # unfed length of a rail that ends at x (west of it) or starts at x (east)
+# A finger feeds the rail only where the rail runs under its whole width,
+# since pdngen puts no stack under a finger that the rail ends beneath.
+set finger_half 0.3
 proc rail_overhang {x side} {
   set worst 0.0
   foreach list [list $::vdd_fingers $::vss_fingers] {
     set gap 1e9
     foreach finger $list {
-      if {$side eq "end" && $finger <= $x} {
+      if {$side eq "end" && $finger + $::finger_half <= $x} {
         set gap [expr {min($gap, $x - $finger)}]
-      } elseif {$side eq "start" && $finger >= $x} {
+      } elseif {$side eq "start" && $finger - $::finger_half >= $x} {
         set gap [expr {min($gap, $finger - $x)}]
       }
     }
@@ -287,9 +290,7 @@ puts [format "floorplan: %.1f um2 of row cut back to keep rails within %.1f um o
 # taps
 set ::env(MACRO_ROWS_HALO_X) $halo
 set ::env(MACRO_ROWS_HALO_Y) $halo
-if {![info exists ::env(TAP_CELL_NAME)]} {
-  set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_L
-}
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_L
 source $::env(PLATFORM_DIR)/openRoad/tapcell.tcl
 
 # pins
