@@ -325,6 +325,10 @@ if {[llength $timing] || [llength $leaves] || [llength $ports] || [llength $trun
   puts $summary "nothing to repair"
 }
 
+# router V1 pads at short M1 corners
+source $::env(SCRIPTS_DIR)/m1_corners.tcl
+puts $summary "M1 corner reroute rounds [m1_corner_repair $reports/eco_m1_drc.rpt]"
+
 # The database is written ahead of extraction, which drops the router's patches.
 write_db $::env(OUTPUT_DB)
 if {[llength $timing] || [llength $leaves]} {
