@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, in three
 independent passes: ordinary operation; limits, errors and mode changes; and
 the budgets. Each pass worked concrete cases through the plan and recomputed
 its figures. A second reading of the plan found five more cases (rows 16 to
-20), layout closure five more (rows 21 to 25), and the hand-off views and the whole-GDS rule run two more (rows 26 and 27). Each finding, its fix and the test or run that
+20), layout closure five more (rows 21 to 25), the hand-off views and the whole-GDS rule run two more (rows 26 and 27), and the fourth drop attempt and the release rebuild five more (rows 28 to 32). Each finding, its fix and the test or run that
 covers it are listed below. Test names are runs of the top-level testbench
 (``tb/README.rst``) unless stated otherwise.
 
@@ -156,3 +156,29 @@ Findings
      - serious
      - The views script measures each output's latest and earliest arrival on the layout, shifts the tool's table to them, and writes the early table as a second arc; the resets' values are taken from their path delays.
      - ``make check-model`` at SS and FF, run close-3
+   * - 28
+     - The drop analysis added each SRAM's whole estimate (5, 3 or 2 mW) on top of the power that the kit's SRAM model already gives it for its clock (2.78 to 2.82 mW an SRAM, clocked on every cycle), so the eight were counted at 48 mW against the specification's 26 mW.
+     - serious
+     - The limits add each estimate less the model's 2.69 mW, and nothing for the 256x64, whose model alone draws more than its 2 mW. The count holds while every SRAM is clocked on every cycle, so no SRAM clock is gated. Sign-off's power and drop checks stop on a ``macro_mw`` of zero, so ``make drop-check`` stands in with the same count.
+     - run count-1 (close-3's layout: 68.3 to 48.2 mW at TT, the drop 2.99% to 2.78% on VDD)
+   * - 29
+     - pdngen cuts the M6 mesh at every SRAM and its halo. The logic between two SRAM columns (the stager column, and the lane column between the block buffers and the interleavers) then hangs on its own M7 straps alone, fed from the north and south edges over about 90 um each way, and the mesh reaches the east edge only in the mapper's gap (6 VDD feed points).
+     - serious
+     - The grid stage carries each cut M6 finger across the SRAMs, or to the die edge, on one of the SRAM's own supply bars of its net (the grid's stacks join it to M7 there), with a step just outside the SRAM. 415 fingers are carried; 50 stay cut where the other net's shapes stand within 0.1 um.
+     - drop probe at CTS of the new floorplan against close-3, run close-4
+   * - 30
+     - The floorplan counted an M7 finger as feeding a rail wherever the finger's centre line lay within the row, but pdngen puts no stack under a finger beneath which the rail ends. The rows of the stager column ended 0.04 um past a VDD finger's centre, and their VDD rail ends hung 7.6 um from the last stack: close-3's worst VDD point at every corner.
+     - serious
+     - A finger feeds a rail end only where the rail runs 0.3 um past its centre. The east stager SRAM and the block buffers moved 0.27 um east.
+     - drop map of run count-1; run close-4
+   * - 31
+     - The stage hashes left out the thread count and the tool versions, so a build at another thread count or with another OpenROAD or Yosys would have reused stages built under the first. The floorplan took its tap cell from the environment when it was set there.
+     - minor
+     - Both versions and the thread count are in every stage's hash, and the floorplan sets its tap cell itself.
+     - run close-4 (two clean builds of one commit compared stage by stage)
+   * - 32
+     - The router can leave a V1 landing pad 30 nm from a short corner of the pin it lands on (M1.S.4-5, 31 nm when every edge involved is shorter than 24 nm), a rule that the technology LEF does not carry.
+     - minor
+     - The ECO stage finds every router V1 pad that the deck's rule would flag, reroutes its net with the cut obstructed, and fails if one is left.
+     - close-3's case (``_00137_`` at ``_72419_``'s A2) rerouted on a copy of its final database, then 0 M1.S.4-5 markers over the whole GDS; run close-4
+

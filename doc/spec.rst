@@ -496,19 +496,31 @@ offset V6 arrays in one place; the stack's array is removed there.
 The chip feeds the block only where its straps cross the block's edges, so the
 drop analysis feeds each M7 strap at its north and south ends and each M6
 strap at its east and west ends, and the whole 2.5% per rail is the block's
-own. The drop analysis counts three parts at the typical corner. Each SRAM
-draws its estimate (5 mW for each 256x256, 3 mW for each 256x128 and 2 mW
-for each 256x64, 26 mW in all) on top of its Liberty clock energy, 1.345 pJ an
-edge, which is about 2.7 mW for an SRAM clocked every cycle and 21.5 mW for the
-eight. The logic draws its power from the sustained workload's activity. In
-run signoff-2 that was 68.5 mW in all: 48.4 mW in the SRAMs and 20.1 mW in the
-logic, of which the clock network took 9.7 mW.
+own. Each SRAM is counted at its estimate: 5 mW for each 256x256, 3 mW for
+each 256x128 and 2 mW for each 256x64, 26 mW for the eight. The kit's SRAM
+model already gives every size 1.345 pJ a clock edge and 0.129 mW of leakage,
+2.78 to 2.82 mW for an SRAM clocked on every cycle, so the analysis adds each
+estimate less 2.69 mW (2.31 mW for a 256x256, 0.31 mW for a 256x128) and
+nothing for a 256x64, whose model alone exceeds its estimate. The eight are
+then counted at 28.3 mW. This holds while every SRAM is clocked on every
+cycle, so no SRAM clock is gated. The logic draws its power from the
+sustained workload's activity, about 20 mW at TT.
+
+pdngen cuts the M6 mesh at every SRAM and its halo. The fakerams block only
+M1 to M4, so each cut M6 finger is carried across the SRAM, or to the die
+edge where an SRAM stands at the core's edge. Over the SRAM it runs along one
+of the SRAM's own supply bars of its net, where the grid's stacks join it to
+M7, 0.19 um from the other net's stacks, and it steps between the two heights
+just outside the SRAM. The logic between two SRAM columns is then fed over
+M6 from the east and west edges as well as over its own M7 straps.
 
 A rail is fed only through the stacks under the M7 fingers of its net, one
 group every 10.8 um, and a rail of 18 nm drops about 70 mV per mA and um. The
 macros are therefore placed so that their row ends fall near both nets'
 fingers, and row ends more than 3.5 um beyond the last finger of either net
-are cut back. Both block buffers stand at the top of their column, since the
+are cut back. A finger counts for a rail end only where the rail runs 0.3 um
+past its centre line, since pdngen puts no stack under a finger beneath which
+the rail ends. Both block buffers stand at the top of their column, since the
 straps above the keep-out are fed only from the north edge. Each rail stack's
 V1 cuts carry a V1 obstruction 30 nm wider than the cuts, which keeps the
 router's V1s out of the deck's 30 nm corner-to-corner spacing.

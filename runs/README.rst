@@ -162,3 +162,12 @@ column.
      - 0
      - 0 in 88 of 437 windows; whole GDS: 1 marker of a judged rule (M1.S.4-5)
      - core 40,769, cells 8,313 um2
+   * - ``count-1.rst``
+     - ``729b665``
+     - close-3's final database under the new SRAM count; sign-off's power and drop checks stop on a ``macro_mw`` of zero (tool); the flow's drop analysis gives 2.78% / 2.84% at TT, 2.90% / 2.95% at SS, 3.03% / 3.01% at FF (VDD / VSS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 40,769, cells 8,313 um2 (close-3's)

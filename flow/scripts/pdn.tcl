@@ -132,49 +132,48 @@ puts "pdn: $removed stack V6 arrays removed under mesh vias"
 # mesh over the SRAMs
 # pdngen cuts the M6 mesh at every SRAM and its halo, so a channel between
 # SRAM columns hangs on its M7 straps alone. The fakerams block only M1 to
-# M4, so each cut M6 finger is carried across the SRAM, or to the die edge
-# where the SRAM stands at the core's edge. Over the SRAM it runs on one of
-# its own net's supply bars, where the grid's stacks join it to M7 and the
-# other net's stacks stay 0.19 um away; it steps between the two heights
-# just outside the SRAM.
+# M4, so a cut M6 finger is carried straight across the SRAM, or to the die
+# edge where the SRAM stands at the core's edge, wherever no other M6 shape
+# stands within 60 nm of it. The deck allows no bend in M6, so a finger goes
+# on only where each of the SRAM grid's stack pads that it meets lies wholly
+# inside it, on a supply bar of its own net, which also joins it to M7.
 set die [$block getDieArea]
 set m6 [[ord::get_db_tech] findLayer M6]
-set step_width [um 0.288]
-set step_gap [um 0.3]
 set bridge_halo [um 2.5]
-set clearance [um 0.1]
+set clearance [um 0.06]
 
 set srams {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend srams [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  set bars [dict create]
-  foreach net_name {VDD VSS} {
-    foreach shape [[$inst findITerm $net_name] getGeometries] {
-      set rect [lindex $shape 1]
-      dict lappend bars $net_name [expr {([$rect yMin] + [$rect yMax]) / 2}]
-    }
-  }
-  set box [$inst getBBox]
-  lappend srams [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $bars]
 }
 
-proc bar_centre {bars net y} {
-  set best ""
-  foreach centre [dict get $bars $net] {
-    if {$best eq "" || abs($centre - $y) < abs($best - $y)} {
-      set best $centre
+# supply M6 near the SRAMs
+set near_m6 {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      foreach sram $srams {
+        lassign $sram sx0 sy0 sx1 sy1
+        if {[$box xMin] < $sx1 + $bridge_halo && [$box xMax] > $sx0 - $bridge_halo &&
+            [$box yMin] < $sy1 && [$box yMax] > $sy0} {
+          lappend near_m6 [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          break
+        }
+      }
     }
   }
-  return $best
 }
 
 set bridges 0
-set clashes 0
+set blocked 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
   set rows [dict create]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -183,30 +182,12 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-  set other_m6 {}
-  foreach swire [$other getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
-        foreach sram $srams {
-          lassign $sram sx0 sy0 sx1 sy1
-          if {[$box xMin] < $sx1 + $bridge_halo && [$box xMax] > $sx0 - $bridge_halo &&
-              [$box yMin] < $sy1 && [$box yMax] > $sy0} {
-            lappend other_m6 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            break
-          }
-        }
-      }
-    }
-  }
   set wire [lindex [$net getSWires] 0]
   dict for {key spans} $rows {
     lassign $key y0 y1
-    set half [expr {($y1 - $y0) / 2}]
-    set centre [expr {($y0 + $y1) / 2}]
-    set spans [lsort -integer -index 0 $spans]
     set gaps {}
     set reach [$die xMin]
-    foreach span [concat $spans [list [list [$die xMax] [$die xMax]]]] {
+    foreach span [concat [lsort -integer -index 0 $spans] [list [list [$die xMax] [$die xMax]]]] {
       lassign $span x0 x1
       if {$x0 > $reach} {
         lappend gaps [list $reach $x0]
@@ -218,7 +199,7 @@ foreach net_name {VDD VSS} {
       set crossed {}
       set whole 1
       foreach sram $srams {
-        lassign $sram sx0 sy0 sx1 sy1 bars
+        lassign $sram sx0 sy0 sx1 sy1
         if {$sx0 < $gap_x1 && $sx1 > $gap_x0 && $sy0 < $y1 && $sy1 > $y0} {
           lappend crossed $sram
           set whole [expr {$whole && $sy0 <= $y0 && $sy1 >= $y1}]
@@ -233,47 +214,28 @@ foreach net_name {VDD VSS} {
       if {($gap_x0 > [$die xMin] && $west > $bridge_halo) || ($gap_x1 < [$die xMax] && $east > $bridge_halo)} {
         continue
       }
-      # the pieces: finger height outside the SRAMs, bar height over each
-      set pieces {}
-      set x $gap_x0
-      foreach sram $crossed {
-        lassign $sram sx0 sy0 sx1 sy1 bars
-        set bar [bar_centre $bars $net_name $centre]
-        set step_x0 [expr {max($x, $sx0 - $step_gap - $step_width)}]
-        set step_x1 [expr {min($gap_x1, $sx1 + $step_gap + $step_width)}]
-        lappend pieces [list $x [expr {$centre - $half}] [expr {$step_x0 + $step_width}] [expr {$centre + $half}]]
-        lappend pieces [list $step_x0 [expr {min($centre, $bar) - $half}] [expr {$step_x0 + $step_width}] [expr {max($centre, $bar) + $half}]]
-        lappend pieces [list $step_x0 [expr {$bar - $half}] $step_x1 [expr {$bar + $half}]]
-        lappend pieces [list [expr {$step_x1 - $step_width}] [expr {min($centre, $bar) - $half}] $step_x1 [expr {max($centre, $bar) + $half}]]
-        set x [expr {$step_x1 - $step_width}]
-      }
-      lappend pieces [list $x [expr {$centre - $half}] $gap_x1 [expr {$centre + $half}]]
-      set clash 0
-      foreach piece $pieces {
-        lassign $piece px0 py0 px1 py1
-        foreach box $other_m6 {
-          lassign $box ox0 oy0 ox1 oy1
-          if {$ox0 < $px1 + $clearance && $ox1 > $px0 - $clearance && $oy0 < $py1 + $clearance && $oy1 > $py0 - $clearance} {
-            set clash 1
-            break
-          }
+      set clear 1
+      foreach shape $near_m6 {
+        lassign $shape owner ox0 oy0 ox1 oy1
+        if {$ox0 >= $gap_x1 + $clearance || $ox1 <= $gap_x0 - $clearance ||
+            $oy0 >= $y1 + $clearance || $oy1 <= $y0 - $clearance} {
+          continue
+        }
+        if {$owner ne $net_name || $oy0 < $y0 || $oy1 > $y1} {
+          set clear 0
+          break
         }
       }
-      if {$clash} {
-        incr clashes
+      if {!$clear} {
+        incr blocked
         continue
       }
-      foreach piece $pieces {
-        lassign $piece px0 py0 px1 py1
-        if {$px1 > $px0} {
-          odb::dbSBox_create $wire $m6 $px0 $py0 $px1 $py1 STRIPE
-        }
-      }
+      odb::dbSBox_create $wire $m6 $gap_x0 $y0 $gap_x1 $y1 STRIPE
       incr bridges
     }
   }
 }
-puts "pdn: $bridges M6 fingers carried over the SRAMs, $clashes left cut where the other net's shapes stand within 0.1 um"
+puts "pdn: $bridges M6 fingers carried over the SRAMs, $blocked left cut by stack pads they cannot hold"
 
 # The router spaces its V1 cuts from a rail stack's V1 by the technology's
 # rule, which is shorter than the deck's 30 nm corner-to-corner spacing
