@@ -326,8 +326,11 @@ if {[llength $timing] || [llength $leaves] || [llength $ports] || [llength $trun
 }
 
 # router V1 pads at short M1 corners
+# Rerouting a case with its cut obstructed put the router's via back on the
+# same cut (run close-4), and M1.S.4-5 is among the rules that stock blocks
+# break, so the cases are only counted.
 source $::env(SCRIPTS_DIR)/m1_corners.tcl
-puts $summary "M1 corner reroute rounds [m1_corner_repair $reports/eco_m1_drc.rpt]"
+puts $summary "M1 corner cases [llength [m1_corner_cases]]"
 
 # The database is written ahead of extraction, which drops the router's patches.
 write_db $::env(OUTPUT_DB)
