@@ -164,7 +164,7 @@ Findings
    * - 29
      - pdngen cuts the M6 mesh at every SRAM and its halo. The logic between two SRAM columns (the stager column, and the lane column between the block buffers and the interleavers) then hangs on its own M7 straps alone, fed from the north and south edges over about 90 um each way, and the mesh reaches the east edge only in the mapper's gap (6 VDD feed points).
      - serious
-     - The grid stage carries each cut M6 finger across the SRAMs, or to the die edge, on one of the SRAM's own supply bars of its net (the grid's stacks join it to M7 there), with a step just outside the SRAM. 415 fingers are carried; 50 stay cut where the other net's shapes stand within 0.1 um.
+     - The grid stage carries a cut M6 finger straight across the SRAMs, or to the die edge, wherever every stack pad of the SRAM grid that it meets lies inside it (a supply bar of its own net under the finger, whose stack joins it to M7) and no other M6 stands within 60 nm. The deck allows no bend and no M6 taller than 0.64 um, so a finger cannot step onto a bar. 116 of 465 cut fingers qualify in the grid stage.
      - drop probe at CTS of the new floorplan against close-3, run close-4
    * - 30
      - The floorplan counted an M7 finger as feeding a rail wherever the finger's centre line lay within the row, but pdngen puts no stack under a finger beneath which the rail ends. The rows of the stager column ended 0.04 um past a VDD finger's centre, and their VDD rail ends hung 7.6 um from the last stack: close-3's worst VDD point at every corner.
@@ -179,6 +179,6 @@ Findings
    * - 32
      - The router can leave a V1 landing pad 30 nm from a short corner of the pin it lands on (M1.S.4-5, 31 nm when every edge involved is shorter than 24 nm), a rule that the technology LEF does not carry.
      - minor
-     - The ECO stage finds every router V1 pad that the deck's rule would flag, reroutes its net with the cut obstructed, and fails if one is left.
-     - close-3's case (``_00137_`` at ``_72419_``'s A2) rerouted on a copy of its final database, then 0 M1.S.4-5 markers over the whole GDS; run close-4
+     - Open. The ECO stage counts every router V1 pad that the deck's rule would flag. Rerouting such a net with its cut obstructed moved close-3's case, but put close-4's (``_23788_``) back on the same cut, so the stage does not reroute. The rule is among those that stock blocks break, which sign-off does not judge.
+     - close-3's case rerouted on a copy of its final database (0 M1.S.4-5 markers over the whole GDS afterwards); the count in run close-4
 

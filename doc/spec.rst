@@ -507,12 +507,14 @@ cycle, so no SRAM clock is gated. The logic draws its power from the
 sustained workload's activity, about 20 mW at TT.
 
 pdngen cuts the M6 mesh at every SRAM and its halo. The fakerams block only
-M1 to M4, so each cut M6 finger is carried across the SRAM, or to the die
-edge where an SRAM stands at the core's edge. Over the SRAM it runs along one
-of the SRAM's own supply bars of its net, where the grid's stacks join it to
-M7, 0.19 um from the other net's stacks, and it steps between the two heights
-just outside the SRAM. The logic between two SRAM columns is then fed over
-M6 from the east and west edges as well as over its own M7 straps.
+M1 to M4, so a cut M6 finger is carried straight across the SRAM, or to the
+die edge where an SRAM stands at the core's edge, wherever every stack pad of
+the SRAM grid that it meets lies inside it and no other M6 stands within
+60 nm. Such a finger runs over a supply bar of its own net, whose stacks join
+it to M7. M6 may not bend or grow taller than 0.64 um, so a finger cannot
+step onto a bar; about a quarter of the cut fingers qualify. The logic between
+two SRAM columns is then fed over M6 from the east and west edges as well as
+over its own M7 straps.
 
 A rail is fed only through the stacks under the M7 fingers of its net, one
 group every 10.8 um, and a rail of 18 nm drops about 70 mV per mA and um. The

@@ -20,7 +20,7 @@ routing are close-2's, so timing is unchanged up to the views.
      - GDS, abstract, netlist, parasitics; constraints of both modes; models at SS, TT and FF
      - 107 s, then 74 and 80 s, then 331 to 338 s
    * - metal and via rules over the whole GDS (``scripts/klayout_beol.sh``)
-     - 526,578 markers in 12 rules; of the rules that sign-off judges, only M1.S.4-5 (1)
+     - 526,578 markers in 12 rules; none of a rule that sign-off judges (M1.S.4-5, 1 marker, was first counted as one; see below)
      - 1,328 s beside the views and the sign-off
 
 The SRAM stacks at the pin edges
@@ -125,7 +125,7 @@ database:
      - 1
      - **no**
 
-One marker of a rule that sign-off judges remains: M1.S.4-5 at (99.63, 85.17),
+Correction (run close-4): M1.S.4-5 is among the rules that stock blocks break too, which sign-off counts but does not judge, so this record first counted its one marker wrongly as a judged one. It remains at (99.63, 85.17),
 the 30.2 nm corner-to-corner gap (17 nm by 25 nm) between a V1 landing pad of
 the router (18 by 22 nm) and a corner of an ``AO31x2_ASAP7_75t_R`` cell's own
 M1, against 31 nm. The technology LEF does not carry this rule (its M1 corner
@@ -256,8 +256,8 @@ The drop at SS and FF (``signoff/drop_ss.toml`` and ``drop_ff.toml``,
    * - whole-GDS markers of rules that sign-off judges
      - not run
      - not run
-     - 287 (M4.W.3, M4.S.2, M1.S.4-5)
-     - 1 (M1.S.4-5)
+     - 286 (M4.W.3, M4.S.2), besides 1 M1.S.4-5 first counted with them
+     - 0 (1 M1.S.4-5, a rule that sign-off does not judge, first counted as judged)
    * - timing model check
      - not built
      - not built
