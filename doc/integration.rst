@@ -8,8 +8,8 @@ and loads the coded bits onto the symbols of each port's two MIMO streams by
 tone map, answering the MAC's frame requests through a capacity unit. The
 block is hardened as one flat level in ASAP7 on the seven-layer stack (M1 to
 M7). Its core runs on ``clk`` at 1.0 GHz and its APB slave on ``pclk`` at
-100 MHz. The routed layout holds 58,856 placed cells and eight SRAMs (runs
-close-2 and close-3), and it is placed and connected at the chip level as it stands. The
+100 MHz. The routed layout holds 59,428 placed cells and eight SRAMs (run
+close-4), and it is placed and connected at the chip level as it stands. The
 function behind the ports is in the Frame builder specification, and the
 ports, fields and registers are in the Frame builder interface.
 
@@ -73,10 +73,11 @@ than 0.64 um in this technology, so each strap is a group of fingers.
      - east and west ends
 
 Five M7 fingers leave 1.66 um for signals between a VDD and a VSS strap.
-Straps stop at the keep-out, and M6 straps also stop at the SRAM halos, so
-some straps reach only one of their edges. The feed points of the drop
-analysis are the finger ends on the edges, one on each finger's centre line
-0.5 um inside the die.
+Straps stop at the keep-out, and pdngen stops the M6 straps at the SRAM halos.
+Where every stack pad of the SRAM grid that a cut M6 finger would meet lies
+inside it, the finger is carried straight across the SRAM, or to the die edge
+(116 of 465 fingers). The feed points of the drop analysis are the finger
+ends on the edges, one on each finger's centre line 0.5 um inside the die.
 
 .. list-table::
    :header-rows: 1
@@ -89,27 +90,31 @@ analysis are the finger ends on the edges, one on each finger's centre line
    * - ``VDD``
      - 104
      - 92
-     - 6
+     - 30
      - 86
    * - ``VSS``
      - 100
      - 90
-     - 5
+     - 26
      - 84
 
 At the south edge the VDD straps at x = 99.36 and 110.16 um and the VSS straps
 at x = 93.96 and 104.76 um end at the keep-out, and the VDD strap at 88.56 um
 loses its two eastern fingers there. These straps are fed from the north only.
 At the east edge the tone-map SRAMs stand against the core edge, so the M6
-ends lie only in the gap between them, from y = 87.75 to 98.55 um. That gap
-also holds the mapper pins.
+ends lie in the gap between them, from y = 87.75 to 98.55 um, where the
+mapper pins also stand, and where a finger is carried over a tone-map SRAM.
 
-The block was analysed at 68.3 mW at TT, 65.5 mW at SS and 74.7 mW at FF
-(run close-3). At TT the SRAMs take 48.4 mW, the clock 9.4 mW and leakage
-1.2 mW. The limit is 2.5% of the supply per rail, taken as the block's share
-alone. The drop is measured from the strap ends, so the chip's drop up to
-those ends comes on top of it. The table gives sign-off's static drop of the
-final layout.
+Each SRAM is counted at its estimate, 26 mW for the eight: its model's clock
+power (1.345 pJ an edge) and leakage, 2.78 to 2.82 mW, plus the limits'
+``macro_mw``, which is the estimate less 2.69 mW and nothing for a 256x64.
+That count holds only while every SRAM is clocked on every cycle, as it is
+here. The block was analysed at 48.67 mW at TT, 45.71 mW at SS and 55.23 mW at FF (run close-4); at TT the SRAMs take 28.32 mW and the logic 20.35 mW. The limit is 2.5% of the supply per rail, taken as the
+block's share alone. The drop is measured from the strap ends, so the chip's
+drop up to those ends comes on top of it. Sign-off's drop check stops on the
+limits' ``macro_mw`` of zero, so the table gives the project's own drop check
+(``scripts/drop_check.sh``), which runs the flow's drop analysis on sign-off's
+power table and feed points.
 
 .. list-table::
    :header-rows: 1
@@ -120,29 +125,28 @@ final layout.
      - Left of the 2.5% share
      - Run
    * - TT (0.70 V)
-     - 2.99% (21.0 mV)
-     - 3.10% (21.7 mV)
-     - none, 0.49 points over on ``VDD`` and 0.60 on ``VSS``
-     - close-3
+     - 2.03%
+     - 2.46%
+     - 0.47 points on ``VDD``, 0.04 on ``VSS``
+     - close-4
    * - SS (0.63 V)
-     - 3.27% (20.6 mV)
-     - 3.32% (20.9 mV)
-     - none, 0.77 and 0.82 points over
-     - close-3
+     - 2.22%
+     - 2.60%
+     - 0.28 points on ``VDD``; ``VSS`` 0.10 points over
+     - close-4
    * - FF (0.77 V)
-     - 3.17% (24.4 mV)
-     - 3.23% (24.8 mV)
-     - none, 0.67 and 0.73 points over
-     - close-3
+     - 2.04%
+     - 2.53%
+     - 0.46 points on ``VDD``; ``VSS`` 0.03 points over
+     - close-4
 
-The worst ``VDD`` drop lies at a lane 1 clock buffer near (113.9, 88.8) um at
-TT and SS, beside the VDD straps over the keep-out that the south edge cannot feed,
-and at a register clock buffer near (75.2, 119.6) um at FF. The worst ``VSS``
-drop lies at the SRAM clock buffers beside the interleavers, near (130.8,
-96.7) um, and at a lane 0 clock buffer near (121.0, 111.8) um at FF. As
-measured, the block exceeds its 2.5% share on both rails at every corner, so
-the chip's budget must carry the excess, or the block's open item must be
-closed first.
+The worst ``VDD`` drop lies at a lane 1 leaf clock buffer near (115.2, 93.7)
+um at every corner, and the worst ``VSS`` drop at a hold buffer near (131.1,
+82.6) um, among the row ends beside the lane 1 interleaver's halo, south of
+the block buffers and north of the keep-out, whose column the M7 straps reach
+from the north alone. As measured, ``VSS`` exceeds its 2.5% share at SS and
+FF, so the chip's budget must carry that excess or the block's open item
+must be closed first.
 
 Keep-out
 --------
@@ -160,7 +164,7 @@ Pins
 Signal pins stand on the die edge at a pitch of at least 0.192 um. North
 and south pins are on M5 and east and west pins on M4. No signal pin is on M6,
 where the M6 straps run to the east and west edges. The positions below are
-pin centres along the edge, from the final database of run close-3, and the
+pin centres along the edge, from the final database of run close-4, and the
 abstract gives each pin's shape.
 
 .. list-table::
@@ -175,7 +179,7 @@ abstract gives each pin's shape.
      - north
      - M5
      - 166
-     - x 59.87 to 91.55
+     - x 63.52 to 95.20
    * - ``tm_*``
      - north
      - M5
@@ -276,21 +280,22 @@ and the block's see the same edge. The timing of the block assumes a
      - Run
    * - ``clk``
      - 1.0 ns (10 ns in shift)
-     - 0.360 ns
-     - 0.261 ns
-     - 0.207 ns
-     - close-3
+     - 0.368 ns
+     - 0.267 ns
+     - 0.211 ns
+     - close-4
    * - ``pclk``
      - 10 ns
-     - 0.077 ns
+     - 0.076 ns
      - 0.055 ns
      - 0.043 ns
-     - close-3
+     - close-4
 
 The figures are the mean arrival of each clock at the block's registers that
-sign-off reported on the final layout. There the clock skew is 57 ps,
-registers on port paths lie within 27 ps of the mean for ``clk`` and within
-1 ps for ``pclk``, and the largest clock-pin slew inside the block is 33 ps.
+sign-off reported on the final layout. There the clock skew is 82 ps,
+registers on port paths lie within 49 ps of the mean for ``clk``, and the
+largest clock-pin slew inside the block is 61.7 ps at TT, at one pin, over
+the 60 ps limit (open).
 
 Port budgets
 ------------
@@ -459,7 +464,7 @@ the polarity of each chain depends on its length and on the inverters in its
 path, and it is traced from the netlist. The shift simulation holds ``rst_n``
 and ``presetn`` high, traces each chain's length and polarity from the
 netlist and shifts a random pattern through all 16 chains. It passed on the
-final netlist of run close-3. Capture (``scan_en`` at 0 with ``test_mode``
+final netlist of run close-4. Capture (``scan_en`` at 0 with ``test_mode``
 at 1) has no constraint mode of its own and is not timed.
 
 SRAMs
@@ -529,9 +534,9 @@ ports, and each timing model is written in a session with one corner loaded.
      - ``frame_builder_SS.spef``, ``frame_builder_TT.spef``, ``frame_builder_FF.spef``
      - one extraction, the same in each file, because the kit has one set of RC rules
 
-The views of run close-3 measure 129.6 MB (GDS), 542 KB (abstract), 680 KB
-for each timing model, 305 KB and 325 KB for the constraints of ``func`` and
-``shift``, 7.0 MB (netlist) and 113 MB for each SPEF.
+The views of run close-4 measure 131.0 MB (GDS), 583 KB (abstract), 680 KB
+for each timing model, 315 KB and 307 KB for the constraints of ``func`` and
+``shift``, 7.1 MB (netlist) and 116 MB for each SPEF.
 
 How the timing models are made
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -563,24 +568,29 @@ Two scripts check the views, and each was seen to fail on a bad input.
 ``scripts/check_abstract.py`` checks that the abstract is the die's size, that
 its 690 signal pins match the netlist and the models, that it has no M8, M9, V7
 or V8, and that its straps lie on the chip's pattern; it passed on run
-close-3. ``make check-model``
+close-4. ``make check-model``
 (``scripts/check_timing_model.sh``) times each model in a fresh session
 against the handed-off constraints and compares each port group's worst setup
-and hold slack with the flat routed design, within 5 ps. In run close-3 it
-passed at SS and FF: every output group within 0.1 ps, the resets' recovery
-within 0.2 ps, and the inputs within 3.5 ps (``scan_in`` hold, 3.5 ps
-pessimistic in the model at SS and 3.4 ps at FF; ``tm_data`` setup 1.9 ps
-optimistic at SS). In run close-2, before these corrections, 21 port groups at
+and hold slack with the flat routed design, within 5 ps. In run close-4 it
+passed at SS and FF, all 44 port groups within 5 ps; in run close-3 every
+output group had agreed within 0.1 ps, the resets' recovery within 0.2 ps and
+the inputs within 3.5 ps. In run close-2, before these corrections, 21 port groups at
 SS and 19 at FF were outside 5 ps, up to 131 ps on output hold and 307 ps on
 recovery.
 
 Status
 ------
 
-The block is not signed off. The last whole sign-off (run close-3, commit
-``73660cb``) ended ``SIGNOFF OPEN`` (28 checks passed, ir open): every check
-passed but static IR drop, which stands in the pending list. The release run
-of release 1.0 (commit ``18d54d4``) ended ``SIGNOFF FAIL`` on the drop alone.
+The block is not signed off. Release 1.1 (commit ``424bdd9``, tag ``1.1``) was built twice from clean
+checkouts with byte-identical views. The whole sign-off of its first build
+(run close-4) ended ``SIGNOFF FAIL`` with 25 checks passed: the clock slew
+at TT failed (61.7 ps at one pin against 60 ps), ``rebuilt`` failed only
+because the views were committed after it, and the power and drop checks,
+which stop on the limits' ``macro_mw`` of zero, stand open under ``tool:``
+rows. The project's own drop check misses on ``VSS`` at SS and FF, as tabled
+under Power. The release run on the second
+build ended ``SIGNOFF FAIL`` with 27 checks passed, ``rebuilt`` and
+``record`` among them, and ``power``, ``ir`` and ``clocks`` failed.
 
 .. list-table::
    :header-rows: 1
@@ -589,19 +599,24 @@ of release 1.0 (commit ``18d54d4``) ended ``SIGNOFF FAIL`` on the drop alone.
      - Figure
      - Limit
      - Cause
-   * - static drop, ``VDD`` and ``VSS``
-     - 2.99% and 3.10% at TT; worst 3.32% (``VSS`` at SS), as tabled under Power
+   * - static drop, ``VSS``
+     - 2.60% at SS, 2.53% at FF
      - 2.5%
-     - the M6/M7 mesh beside the straps that the keep-out cuts off the south edge and in the middle of the die, and the current of the lane and SRAM clock buffers there, after three attempts of different kinds
+     - row ends 3.5 um from their last ``VSS`` finger beside the lane 1 interleaver, and the hold buffers placed there by the ECO, north of the keep-out's column, after four attempts of different kinds
+   * - clock slew at TT
+     - 61.7 ps at one clock pin
+     - 60 ps
+     - the flow repairs slew at SS and FF only
+   * - power and drop checks of sign-off
+     - stop before they run
+     - n/a
+     - the command takes no ``macro_mw`` of zero (tool)
 
 Further open items:
 
-* Setup and hold margins are 16 ps and 6 ps (run close-3), with SRAM timing
-  from typical views only.
-* Sign-off checks 88 of the deck's 437 windows and found 0 markers there. The
-  kit's metal and via rules over the whole GDS (``make klayout-beol``) found,
-  outside the rules that sign-off does not judge, one M1.S.4-5 marker at
-  (99.63, 85.17), between a router's V1 pad and a cell's M1 (run close-3).
+* Setup and hold margins are 5.9 ps (setup, SS) and 8.7 ps (hold, FF) in run close-4, with SRAM timing from typical
+  views only.
+* Sign-off checks 88 of the deck's 437 windows. The kit's metal and via rules over the whole GDS (``make klayout-beol``) found no marker of a rule that sign-off judges; one M1.S.4-5 marker, a rule that stock blocks break too, remains at (6.65, 116.78) um, at the V1 pad of ``_23788_`` that the ECO stage counted (run close-4).
 * The timing models match the flat design at the constraints' loads; their
   slope over other loads is ``write_timing_model``'s and is not checked, and
   only OpenSTA has read them.

@@ -171,3 +171,12 @@ column.
      - n/a
      - n/a
      - core 40,769, cells 8,313 um2 (close-3's)
+   * - ``close-4.rst``
+     - ``58e53e2`` (layout), ``424bdd9`` (release)
+     - two clean builds side by side, byte-identical views; M6 mesh carried over the SRAMs, rail ends only under a whole finger; whole sign-off FAIL (clocks at TT; power and ir open, tool); drop 2.03% / 2.46% at TT, 2.22% / 2.60% at SS, 2.04% / 2.53% at FF
+     - +0.006 (SS)
+     - 0
+     - +0.009 (FF)
+     - 0
+     - 0 in 88 of 437 windows; whole GDS: none of a judged rule
+     - core 40,769, cells 8,373 um2
