@@ -97,3 +97,11 @@ buffers, BUFx12 of 10 to 17 uW, and ``clkbuf_sram_3``, 13 uW). The drop map of
 that column rises from its north and south ends to the middle, since the M6
 mesh stops at the SRAMs on both sides of it and only its own M7 straps feed
 it, over about 90 um each way.
+
+The VSS drop of close-3's final layout at SS under the new count, drawn by
+``scripts/drop_map.py`` from the drop check's voltage file (blue none, red
+2.5% and more, grey no cell). Close-3's layout picture is ``close-3.png`` and
+its placement is close-2's (``close-2.png``).
+
+.. image:: count-1.png
+   :width: 448
