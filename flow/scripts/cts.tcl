@@ -82,6 +82,80 @@ proc driver_of {net} {
   return "NULL"
 }
 
+# registers left on the trunk
+# The tree builder can leave a register on a branch net beside the buffers
+# that it drives. Close-4 had two: lane 0's block_write_data[59] hung on a
+# net with seven leaf buffers, an SRAM clock buffer and 16 fF of wire, and its
+# clock pin read 61.7 ps of slew at typical against the 60 ps limit. Each such
+# register moves to the nearest leaf net of the same clock, one whose loads
+# are registers only, ahead of timing repair.
+proc drives_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "cts: no root above [$net getName]"
+}
+
+proc trunk_registers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [drives_buffer $net]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set moved 0
+foreach inst [trunk_registers] {
+  set iterm [$inst findITerm CLK]
+  set trunk [$iterm getNet]
+  set root [tree_root $trunk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best "NULL"
+  set best_distance 0
+  foreach net [leaf_nets $root] {
+    if {[drives_buffer $net]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "cts: no leaf net under [$root getName] for [$inst getName]"
+  }
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "cts: %s moved from trunk net %s to leaf net %s, %.1f um from its buffer" \
+    [$inst getName] [$trunk getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  incr moved
+}
+
 set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set sram_index 0
 foreach entry $sram_clocks {
@@ -149,6 +223,11 @@ global_connect
 estimate_parasitics -placement
 set summary [open $reports/cts_summary.rpt w]
 puts $summary [format "instances %d" [llength [$block getInsts]]]
+set stray [trunk_registers]
+if {[llength $stray]} {
+  error "cts: [llength $stray] registers still on trunk nets, first [[lindex $stray 0] getName]"
+}
+puts $summary [format "registers moved off the trunk %d" $moved]
 foreach corner {slow fast} {
   foreach side {max min} {
     set check [expr {$side eq "max" ? "setup" : "hold"}]

@@ -156,8 +156,9 @@ proc put {inst x y orient} {
   }
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  puts [format "floorplan: %-40s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] $orient \
-    [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+  puts [format "floorplan: %-40s %-4s %8.3f %8.3f %8.3f %8.3f, rails unfed %.2f um west, %.2f um east at the halo" \
+    [$inst getName] $orient [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]] \
+    [rail_overhang [expr {[to_um [$box xMin]] - $::halo}] end] [rail_overhang [expr {[to_um [$box xMax]] + $::halo}] start]]
 }
 
 # Every SRAM has its pins on the west side in R0, so R0 faces west and MY faces
@@ -236,6 +237,31 @@ foreach inst $macros {
   lappend row_obstacles [list [expr {[$box xMin] - [um $halo]}] [expr {[$box yMin] - [um $halo]}] \
     [expr {[$box xMax] + [um $halo]}] [expr {[$box yMax] + [um $halo]}]]
 }
+# Within reach, a row end is pulled in further, by up to row_pull, to the
+# site where its rails run least past their last stacks: the fingers' pattern
+# allows 2.5 um at best. In close-4 the four worst VSS points at SS were
+# clock buffers at row ends 3.4 um past their last VSS finger, and the M1
+# rails carried 1.1 of the 2.60 points of drop there.
+set row_pull 3.0
+proc best_row_end {x limit site_width side} {
+  set best $x
+  set best_overhang [rail_overhang [to_um $x] $side]
+  set step [expr {$side eq "start" ? $site_width : -$site_width}]
+  set candidate $x
+  for {set i 0} {$i < int($::row_pull / [to_um $site_width])} {incr i} {
+    incr candidate $step
+    if {($side eq "start" && $candidate >= $limit) || ($side eq "end" && $candidate <= $limit)} {
+      break
+    }
+    set overhang [rail_overhang [to_um $candidate] $side]
+    if {$overhang < $best_overhang - 1e-6} {
+      set best $candidate
+      set best_overhang $overhang
+    }
+  }
+  return $best
+}
+
 set trimmed 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -277,6 +303,8 @@ foreach row [$block getRows] {
     while {$x1 > $x0 && [rail_overhang [to_um $x1] end] > $rail_reach} {
       incr x1 -$site_width
     }
+    set x0 [best_row_end $x0 $x1 $site_width start]
+    set x1 [best_row_end $x1 $x0 $site_width end]
     set trimmed [expr {$trimmed + [to_um [expr {$length - ($x1 - $x0)}]] * [to_um [expr {$row_y1 - $row_y0}]]}]
     set sites [expr {($x1 - $x0) / $site_width}]
     if {$sites >= 20} {
@@ -285,7 +313,7 @@ foreach row [$block getRows] {
     }
   }
 }
-puts [format "floorplan: %.1f um2 of row cut back to keep rails within %.1f um of a finger" $trimmed $rail_reach]
+puts [format "floorplan: %.1f um2 of row cut back to keep rails within %.1f um of a finger, ends pulled in by up to %.1f um" $trimmed $rail_reach $row_pull]
 
 # taps
 set ::env(MACRO_ROWS_HALO_X) $halo
