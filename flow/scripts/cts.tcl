@@ -89,10 +89,16 @@ proc driver_of {net} {
 # clock pin read 61.7 ps of slew at typical against the 60 ps limit. Each such
 # register moves to the nearest leaf net of the same clock, one whose loads
 # are registers only, ahead of timing repair.
+# A buffer whose output is unconnected is one of the tree builder's dummy
+# loads (clkload*), not a branch.
 proc drives_buffer {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+        return 1
+      }
     }
   }
   return 0
