@@ -520,7 +520,9 @@ A rail is fed only through the stacks under the M7 fingers of its net, one
 group every 10.8 um, and a rail of 18 nm drops about 70 mV per mA and um. The
 macros are therefore placed so that their row ends fall near both nets'
 fingers, and row ends more than 3.5 um beyond the last finger of either net
-are cut back. A finger counts for a rail end only where the rail runs 0.3 um
+are cut back. Within that reach, each row end is pulled in by up to 3 um more,
+to the site where its rails run least past their last stacks; the fingers'
+pattern allows 2.5 um at best. A finger counts for a rail end only where the rail runs 0.3 um
 past its centre line, since pdngen puts no stack under a finger beneath which
 the rail ends. Both block buffers stand at the top of their column, since the
 straps above the keep-out are fed only from the north edge. Each rail stack's

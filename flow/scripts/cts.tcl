@@ -206,6 +206,96 @@ foreach entry $sram_clocks {
   incr sram_index
 }
 
+# clock buffers beside both nets' fingers
+# A clock buffer switches every cycle and draws its current from one short
+# stretch of rail, which is fed only under the M7 fingers: one group of each
+# net every 10.8 um, the two nets' groups 5.4 um apart. On close-4's layout the
+# worst drop points at SS were large clock buffers midway between two groups
+# of one net. Each tree buffer is moved by up to 2.7 um along its row to the
+# site nearest both nets' fingers; timing repair and legalization follow.
+proc finger_centres {net_name} {
+  set centres {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set centres [lsort -integer -unique $centres]
+  if {[llength $centres] < 2} {
+    error "cts: no M7 fingers of $net_name"
+  }
+  return $centres
+}
+
+proc nearest_gap {centres x} {
+  set gap 1e12
+  foreach centre $centres {
+    set gap [expr {min($gap, abs($centre - $x))}]
+  }
+  return $gap
+}
+
+set vdd_centres [finger_centres VDD]
+set vss_centres [finger_centres VSS]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set reach [um 2.7]
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set nudged 0
+set nudge_total 0.0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set width [$box getDX]
+  set span "NULL"
+  if {[dict exists $row_spans [$box yMin]]} {
+    foreach candidate [dict get $row_spans [$box yMin]] {
+      lassign $candidate row_x0 row_x1
+      if {[$box xMin] >= $row_x0 && [$box xMax] <= $row_x1} {
+        set span $candidate
+      }
+    }
+  }
+  if {$span eq "NULL"} {
+    continue
+  }
+  lassign $span row_x0 row_x1
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set now [expr {max([nearest_gap $vdd_centres $centre], [nearest_gap $vss_centres $centre])}]
+  # the least gap to the farther net, and the shortest move among equals
+  set best_shift 0
+  set best $now
+  set best_score $now
+  for {set shift [expr {-$reach / $site_width * $site_width}]} {$shift <= $reach} {incr shift $site_width} {
+    if {[$box xMin] + $shift < $row_x0 || [$box xMax] + $shift > $row_x1} {
+      continue
+    }
+    set x [expr {$centre + $shift}]
+    set worst [expr {max([nearest_gap $vdd_centres $x], [nearest_gap $vss_centres $x])}]
+    set score [expr {$worst + 0.05 * abs($shift)}]
+    if {$score < $best_score} {
+      set best $worst
+      set best_shift $shift
+      set best_score $score
+    }
+  }
+  if {$best_shift != 0 && $now - $best > [um 0.5]} {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $best_shift}] $y
+    incr nudged
+    set nudge_total [expr {$nudge_total + abs($best_shift)}]
+  }
+}
+puts [format "cts: %d clock buffers moved toward both nets' fingers, %.1f um in all" \
+  $nudged [to_um $nudge_total]]
+
 # constraints on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -234,6 +324,7 @@ if {[llength $stray]} {
   error "cts: [llength $stray] registers still on trunk nets, first [[lindex $stray 0] getName]"
 }
 puts $summary [format "registers moved off the trunk %d" $moved]
+puts $summary [format "clock buffers moved toward both nets' fingers %d" $nudged]
 foreach corner {slow fast} {
   foreach side {max min} {
     set check [expr {$side eq "max" ? "setup" : "hold"}]
