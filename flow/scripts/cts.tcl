@@ -217,7 +217,7 @@ proc finger_centres {net_name} {
   set centres {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]} {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDY] > [$box getDX]} {
         lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
       }
     }
