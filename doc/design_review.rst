@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, in three
 independent passes: ordinary operation; limits, errors and mode changes; and
 the budgets. Each pass worked concrete cases through the plan and recomputed
 its figures. A second reading of the plan found five more cases (rows 16 to
-20), layout closure five more (rows 21 to 25), the hand-off views and the whole-GDS rule run two more (rows 26 and 27), and the fourth drop attempt and the release rebuild five more (rows 28 to 32). Each finding, its fix and the test or run that
+20), layout closure five more (rows 21 to 25), the hand-off views and the whole-GDS rule run two more (rows 26 and 27), the fourth drop attempt and the release rebuild five more (rows 28 to 32), and the fifth drop attempt three more (rows 33 to 35). Each finding, its fix and the test or run that
 covers it are listed below. Test names are runs of the top-level testbench
 (``tb/README.rst``) unless stated otherwise.
 
@@ -181,4 +181,18 @@ Findings
      - minor
      - Open. The ECO stage counts every router V1 pad that the deck's rule would flag. Rerouting such a net with its cut obstructed moved close-3's case, but put close-4's (``_23788_``) back on the same cut, so the stage does not reroute. The rule is among those that stock blocks break, which sign-off does not judge.
      - close-3's case rerouted on a copy of its final database (0 M1.S.4-5 markers over the whole GDS afterwards); the count in run close-4
-
+   * - 33
+     - The tree builder can leave a register on a branch net beside the buffers that it drives. In run close-4, lane 0's ``block_write_data[59]`` hung on a net with seven leaf buffers, an SRAM clock buffer and 16 fF of wire, and its clock pin read 61.7 ps of slew at typical against 60 ps. The flow repairs slew at SS and FF only and did not see it.
+     - minor
+     - After the tree, each register on a net that also feeds a tree buffer (not a dummy load, whose output is open) moves to the nearest leaf net of its clock, and the stage stops if one is left. A first version counted dummy loads as branches and moved 5,375 registers on a trial database; it was corrected before any build used it.
+     - close-4's clock-tree database (2 such registers found); the clock-tree summary of run close-5
+   * - 34
+     - Row ends were cut back only until both rails reached a finger within 3.5 um, and most stopped just inside that reach. Close-4's worst VSS points at SS were clock buffers at row ends 3.4 um past their last VSS finger beside the lane 1 interleaver, and with the M1 rails made ideal the drop there fell from 2.60% to 1.48%.
+     - serious
+     - Within reach, each row end is pulled in by up to 3 um more, to the site where its rails run least past their last stacks (2.5 um is the least that the finger pattern allows). Rows lose 942 um2 more.
+     - drop probe on close-4's final database (M1 at a thousandth of its resistance); run close-5
+   * - 35
+     - Clock buffers switch every cycle and draw their current from one short stretch of rail, fed only under the M7 finger groups, one of each net every 10.8 um. On the clock-tree database with the rows of row 34, the worst VDD point at SS was lane 1's level-3 gated-clock buffer midway between two VDD groups (2.42%), with the registers on its rail next.
+     - serious
+     - After the tree, each tree buffer moves by up to 2.7 um along its row to the site nearest both nets' fingers; timing repair and legalization follow.
+     - drop probe at CTS (close-4's SS power table): 2.42% to 2.20% on VDD, 2.31% to 2.06% on VSS; run close-5

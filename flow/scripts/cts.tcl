@@ -237,6 +237,8 @@ proc nearest_gap {centres x} {
   return $gap
 }
 
+# The tree builder leaves its buffers off the rows; they are legalized first.
+detailed_placement
 set vdd_centres [finger_centres VDD]
 set vss_centres [finger_centres VSS]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
