@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, in three
 independent passes: ordinary operation; limits, errors and mode changes; and
 the budgets. Each pass worked concrete cases through the plan and recomputed
 its figures. A second reading of the plan found five more cases (rows 16 to
-20), layout closure five more (rows 21 to 25), the hand-off views and the whole-GDS rule run two more (rows 26 and 27), the fourth drop attempt and the release rebuild five more (rows 28 to 32), and the fifth drop attempt three more (rows 33 to 35). Each finding, its fix and the test or run that
+20), layout closure five more (rows 21 to 25), the hand-off views and the whole-GDS rule run two more (rows 26 and 27), the fourth drop attempt and the release rebuild five more (rows 28 to 32), the fifth drop attempt three more (rows 33 to 35), and its first sign-off one more (row 36). Each finding, its fix and the test or run that
 covers it are listed below. Test names are runs of the top-level testbench
 (``tb/README.rst``) unless stated otherwise.
 
@@ -196,3 +196,8 @@ Findings
      - serious
      - After the tree, each tree buffer moves by up to 2.7 um along its row to the site nearest both nets' fingers; timing repair and legalization follow.
      - drop probe at CTS (close-4's SS power table): 2.42% to 2.20% on VDD, 2.31% to 2.06% on VSS; run close-5
+   * - 36
+     - The tree builder hung the tone-map store's 16 slot-free registers, whose outputs are ports, on two leaf buffers in the north-east fed from level-6 buffers about 115 um west. The first whole sign-off of run close-5 found ten of them 50.1 ps after the clock's mean at SS, against 5% of the period (50 ps) for registers on port paths; close-4 had passed the same check.
+     - serious
+     - After the tree, every register that a port reaches through logic alone (scan enable, test mode and the clocks aside), or that reaches an output port, and that lies more than 30 ps from its clock's mean by the stage's estimate at the slow corner, moves to the leaf net of its tree within 40 um whose registers lie nearest the mean, if that gains 10 ps; a leaf buffer left without loads is removed, and the stage stops if a port register is still more than 45 ps from the mean at either corner. On close-5's placement it moved the 16 slot-free registers and removed one leaf buffer; the latest port register went from +55.9 to +37.9 ps by the stage's estimate.
+     - the clock-tree summary; the whole sign-off of run close-5 (clocks, port_skew at SS, TT and FF)

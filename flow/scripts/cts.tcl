@@ -305,6 +305,194 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# port registers near the mean arrival
+# Sign-off holds every register on a port path within 5% of the period (50
+# ps) of its clock's mean arrival at every corner, since the port budgets
+# count from a register at the mean. The tree builder hung the tone-map
+# store's slot-free registers, whose outputs are ports, on two leaf buffers in
+# the north-east fed from level-6 buffers 115 um west; in the first close-5
+# build they came 50.1 ps late at SS. A port register is one that an input
+# port reaches, or that reaches an output port, through logic alone (the scan
+# enable and test mode, held constant in every mode, and the clocks aside).
+# Each one more than port_move_ps from the mean, by this stage's estimate at
+# the slow corner, moves to the leaf net of its tree within port_reach whose
+# registers lie nearest the mean, if that gains port_gain_ps; a leaf buffer
+# left without loads is removed. The stage stops if a port register is still
+# more than port_stop_ps from the mean at either corner.
+set port_move_ps 30.0
+set port_gain_ps 10.0
+set port_stop_ps 45.0
+set port_reach [um 40]
+set port_leaf_limit 20
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set skip {clk pclk scan_en test_mode}
+  set found [dict create]
+  set seen [dict create]
+  # forward from the inputs, backward from the outputs
+  foreach direction {INPUT OUTPUT} {
+    set pending {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getName] in $skip || $net eq "NULL" || [$bterm getIoType] ne $direction} {
+        continue
+      }
+      lappend pending $net
+    }
+    set seen [dict create]
+    for {set next 0} {$next < [llength $pending]} {incr next} {
+      set net [lindex $pending $next]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        if {[is_register $inst]} {
+          if {[[$iterm getMTerm] getName] ne "CLK"} {
+            dict set found [$inst getName] $inst
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set onward [$other getNet]
+          if {$onward eq "NULL" || [$onward getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {$direction eq "INPUT" ? ![$other isOutputSignal] : ![$other isInputSignal]} {
+            continue
+          }
+          if {![dict exists $seen [$onward getId]]} {
+            dict set seen [$onward getId] 1
+            lappend pending $onward
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# {register name {corner deviation in ps}} for the port registers, and
+# {net name {arrival in ps ...}} at the slow corner for every clock net
+proc port_latencies {registers} {
+  set names [dict create]
+  foreach inst $registers {
+    dict set names [$inst getName] 1
+  }
+  set deviations [dict create]
+  set nets [dict create]
+  foreach clock {clk pclk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set deviation [dict create]
+      foreach corner {slow fast} {
+        dict set deviation $corner [expr {([dict get $corners $corner] - [dict get $means $corner]) * 1e12}]
+      }
+      dict lappend nets [[$iterm getNet] getName] [dict get $deviation slow]
+      if {[dict exists $names [$inst getName]]} {
+        dict set deviations [$inst getName] $deviation
+      }
+    }
+  }
+  return [list $deviations $nets]
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set port_regs [port_registers]
+lassign [port_latencies $port_regs] deviations net_arrivals
+set port_moved 0
+set emptied {}
+foreach inst [lsort -command compare_inst_names $port_regs] {
+  set name [$inst getName]
+  if {![dict exists $deviations $name]} {
+    continue
+  }
+  set now [dict get $deviations $name slow]
+  if {abs($now) <= $port_move_ps} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set current [$iterm getNet]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best "NULL"
+  set best_deviation 0
+  foreach net [leaf_nets [tree_root $current]] {
+    if {$net eq $current || [drives_buffer $net] || ![dict exists $net_arrivals [$net getName]]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > $port_leaf_limit} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $port_reach} {
+      continue
+    }
+    set deviation [mean_of [dict get $net_arrivals [$net getName]]]
+    if {$best eq "NULL" || abs($deviation) < abs($best_deviation)} {
+      set best $net
+      set best_deviation $deviation
+    }
+  }
+  if {$best eq "NULL" || abs($best_deviation) > abs($now) - $port_gain_ps} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  lappend emptied $current
+  puts [format "cts: port register %s moved from %s (%+.1f ps) to %s (%+.1f ps)"     $name [$current getName] $now [$best getName] $best_deviation]
+  incr port_moved
+}
+set port_buffers_removed 0
+foreach net [lsort -unique $emptied] {
+  if {[llength [$net getITerms]] == 1} {
+    set driver [[driver_of $net] getInst]
+    puts "cts: leaf buffer [$driver getName] removed, its registers moved"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr port_buffers_removed
+  }
+}
+estimate_parasitics -placement
+lassign [port_latencies $port_regs] deviations net_arrivals
+set port_summary {}
+foreach corner {slow fast} {
+  set low 0.0
+  set high 0.0
+  set worst ""
+  dict for {name deviation} $deviations {
+    set value [dict get $deviation $corner]
+    if {$value > $high} {
+      set high $value
+      set worst $name
+    }
+    set low [expr {min($low, $value)}]
+    if {abs($value) > $port_stop_ps} {
+      error [format "cts: port register %s is %+.1f ps from its clock's mean at the %s corner" $name $value $corner]
+    }
+  }
+  lappend port_summary [format "port registers %s from mean %+.1f to %+.1f ps, latest %s" $corner $low $high $worst]
+}
+puts "cts: [llength $port_regs] port registers, $port_moved moved, $port_buffers_removed leaf buffers removed"
+puts [join $port_summary \n]
+
 # repair at both corners
 # The hold margin covers the fakerams, whose inputs want about 50 ps of hold,
 # and the difference to sign-off's extraction. The HB delay cells are freed
@@ -327,6 +515,17 @@ if {[llength $stray]} {
 }
 puts $summary [format "registers moved off the trunk %d" $moved]
 puts $summary [format "clock buffers moved toward both nets' fingers %d" $nudged]
+puts $summary [format "port registers %d, moved toward the mean %d, leaf buffers removed %d" \
+  [llength $port_regs] $port_moved $port_buffers_removed]
+lassign [port_latencies $port_regs] deviations net_arrivals
+foreach corner {slow fast} {
+  set values {}
+  dict for {name deviation} $deviations {
+    lappend values [dict get $deviation $corner]
+  }
+  puts $summary [format "port registers %s from mean %+.1f to %+.1f ps" $corner \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
 foreach corner {slow fast} {
   foreach side {max min} {
     set check [expr {$side eq "max" ? "setup" : "hold"}]
