@@ -8,8 +8,8 @@ and loads the coded bits onto the symbols of each port's two MIMO streams by
 tone map, answering the MAC's frame requests through a capacity unit. The
 block is hardened as one flat level in ASAP7 on the seven-layer stack (M1 to
 M7). Its core runs on ``clk`` at 1.0 GHz and its APB slave on ``pclk`` at
-100 MHz. The routed layout holds 59,428 placed cells and eight SRAMs (run
-close-4), and it is placed and connected at the chip level as it stands. The
+100 MHz. The routed layout holds 59,747 placed cells and eight SRAMs (run
+close-5), and it is placed and connected at the chip level as it stands. The
 function behind the ports is in the Frame builder specification, and the
 ports, fields and registers are in the Frame builder interface.
 
@@ -109,7 +109,7 @@ Each SRAM is counted at its estimate, 26 mW for the eight: its model's clock
 power (1.345 pJ an edge) and leakage, 2.78 to 2.82 mW, plus the limits'
 ``macro_mw``, which is the estimate less 2.69 mW and nothing for a 256x64.
 That count holds only while every SRAM is clocked on every cycle, as it is
-here. The block was analysed at 48.67 mW at TT, 45.71 mW at SS and 55.23 mW at FF (run close-4); at TT the SRAMs take 28.32 mW and the logic 20.35 mW. The limit is 2.5% of the supply per rail, taken as the
+here. The block was analysed at 48.74 mW at TT, 45.78 mW at SS and 55.30 mW at FF (run close-5); at TT the SRAMs take 28.32 mW and the logic 20.42 mW. The limit is 2.5% of the supply per rail, taken as the
 block's share alone. The drop is measured from the strap ends, so the chip's
 drop up to those ends comes on top of it. Sign-off's drop check stops on the
 limits' ``macro_mw`` of zero, so the table gives the project's own drop check
@@ -125,28 +125,30 @@ power table and feed points.
      - Left of the 2.5% share
      - Run
    * - TT (0.70 V)
-     - 2.03%
-     - 2.46%
-     - 0.47 points on ``VDD``, 0.04 on ``VSS``
-     - close-4
+     - 1.99%
+     - 1.85%
+     - 0.51 points on ``VDD``, 0.65 on ``VSS``
+     - close-5
    * - SS (0.63 V)
-     - 2.22%
-     - 2.60%
-     - 0.28 points on ``VDD``; ``VSS`` 0.10 points over
-     - close-4
+     - 2.14%
+     - 2.03%
+     - 0.36 points on ``VDD``, 0.47 on ``VSS``
+     - close-5
    * - FF (0.77 V)
-     - 2.04%
-     - 2.53%
-     - 0.46 points on ``VDD``; ``VSS`` 0.03 points over
-     - close-4
+     - 2.01%
+     - 1.89%
+     - 0.49 points on ``VDD``, 0.61 on ``VSS``
+     - close-5
 
-The worst ``VDD`` drop lies at a lane 1 leaf clock buffer near (115.2, 93.7)
-um at every corner, and the worst ``VSS`` drop at a hold buffer near (131.1,
-82.6) um, among the row ends beside the lane 1 interleaver's halo, south of
-the block buffers and north of the keep-out, whose column the M7 straps reach
-from the north alone. As measured, ``VSS`` exceeds its 2.5% share at SS and
-FF, so the chip's budget must carry that excess or the block's open item
-must be closed first.
+The worst ``VDD`` drop lies at a level-6 buffer of the register clock tree
+near (129.1, 80.2) um at every corner, among the row ends beside the lane 1
+interleaver's halo, south of the block buffers and north of the keep-out,
+whose column the M7 straps reach from the north alone. The worst ``VSS`` drop
+lies at a lane 1 gated-clock buffer near (102.1, 88.6) um at TT and SS, and
+near (108.5, 76.7) um at FF. Both rails meet their 2.5% share at every
+corner. The figures hold while the clock tree's buffers keep their places
+beside both nets' M7 fingers; a change of the tree in an ECO at the chip
+level should be measured again.
 
 Keep-out
 --------
@@ -164,7 +166,8 @@ Pins
 Signal pins stand on the die edge at a pitch of at least 0.192 um. North
 and south pins are on M5 and east and west pins on M4. No signal pin is on M6,
 where the M6 straps run to the east and west edges. The positions below are
-pin centres along the edge, from the final database of run close-4, and the
+pin centres along the edge, from the final database of run close-4 (every
+pin the same in run close-5), and the
 abstract gives each pin's shape.
 
 .. list-table::
@@ -280,22 +283,26 @@ and the block's see the same edge. The timing of the block assumes a
      - Run
    * - ``clk``
      - 1.0 ns (10 ns in shift)
-     - 0.368 ns
-     - 0.267 ns
-     - 0.211 ns
-     - close-4
+     - 0.373 ns
+     - 0.272 ns
+     - 0.215 ns
+     - close-5
    * - ``pclk``
      - 10 ns
-     - 0.076 ns
-     - 0.055 ns
-     - 0.043 ns
-     - close-4
+     - 0.080 ns
+     - 0.058 ns
+     - 0.045 ns
+     - close-5
 
 The figures are the mean arrival of each clock at the block's registers that
-sign-off reported on the final layout. There the clock skew is 82 ps,
-registers on port paths lie within 49 ps of the mean for ``clk``, and the
-largest clock-pin slew inside the block is 61.7 ps at TT, at one pin, over
-the 60 ps limit (open).
+sign-off reported on the final layout. There the clock skew is 61 ps,
+registers on port paths lie within 31 ps of the mean for ``clk`` at SS (29
+ps at TT, 27 ps at FF; limit 50 ps), and the largest clock-pin slew inside
+the block is 30.9 ps at TT (limit 60 ps). The clock-tree stage keeps every
+register that a port reaches through logic alone, or that reaches an output
+port, within 45 ps of the mean by its own estimate (design review row 36); a
+top that retimes the block's ports against another reference should leave
+that window in place.
 
 Port budgets
 ------------
@@ -464,7 +471,7 @@ the polarity of each chain depends on its length and on the inverters in its
 path, and it is traced from the netlist. The shift simulation holds ``rst_n``
 and ``presetn`` high, traces each chain's length and polarity from the
 netlist and shifts a random pattern through all 16 chains. It passed on the
-final netlist of run close-4. Capture (``scan_en`` at 0 with ``test_mode``
+final netlists of runs close-4 and close-5. Capture (``scan_en`` at 0 with ``test_mode``
 at 1) has no constraint mode of its own and is not timed.
 
 SRAMs
@@ -534,9 +541,9 @@ ports, and each timing model is written in a session with one corner loaded.
      - ``frame_builder_SS.spef``, ``frame_builder_TT.spef``, ``frame_builder_FF.spef``
      - one extraction, the same in each file, because the kit has one set of RC rules
 
-The views of run close-4 measure 131.0 MB (GDS), 583 KB (abstract), 680 KB
-for each timing model, 315 KB and 307 KB for the constraints of ``func`` and
-``shift``, 7.1 MB (netlist) and 116 MB for each SPEF.
+The views of run close-5 measure 128.2 MB (GDS), 599 KB (abstract), 679 to
+681 KB for each timing model, 327 KB and 308 KB for the constraints of
+``func`` and ``shift``, 7.1 MB (netlist) and 116 MB for each SPEF.
 
 How the timing models are made
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -568,11 +575,11 @@ Two scripts check the views, and each was seen to fail on a bad input.
 ``scripts/check_abstract.py`` checks that the abstract is the die's size, that
 its 690 signal pins match the netlist and the models, that it has no M8, M9, V7
 or V8, and that its straps lie on the chip's pattern; it passed on run
-close-4. ``make check-model``
+close-5. ``make check-model``
 (``scripts/check_timing_model.sh``) times each model in a fresh session
 against the handed-off constraints and compares each port group's worst setup
-and hold slack with the flat routed design, within 5 ps. In run close-4 it
-passed at SS and FF, all 44 port groups within 5 ps; in run close-3 every
+and hold slack with the flat routed design, within 5 ps. In runs close-4 and
+close-5 it passed at SS and FF, all 44 port groups within 5 ps; in run close-3 every
 output group had agreed within 0.1 ps, the resets' recovery within 0.2 ps and
 the inputs within 3.5 ps. In run close-2, before these corrections, 21 port groups at
 SS and 19 at FF were outside 5 ps, up to 131 ps on output hold and 307 ps on
@@ -581,16 +588,14 @@ recovery.
 Status
 ------
 
-The block is not signed off. Release 1.1 (commit ``424bdd9``, tag ``1.1``) was built twice from clean
-checkouts with byte-identical views. The whole sign-off of its first build
-(run close-4) ended ``SIGNOFF FAIL`` with 25 checks passed: the clock slew
-at TT failed (61.7 ps at one pin against 60 ps), ``rebuilt`` failed only
-because the views were committed after it, and the power and drop checks,
-which stop on the limits' ``macro_mw`` of zero, stand open under ``tool:``
-rows. The project's own drop check misses on ``VSS`` at SS and FF, as tabled
-under Power. The release run on the second
-build ended ``SIGNOFF FAIL`` with 27 checks passed, ``rebuilt`` and
-``record`` among them, and ``power``, ``ir`` and ``clocks`` failed.
+The block is not signed off. Release 1.2 (commit ``3f5b262``, tag ``1.2``)
+was built in two clones of the same files with byte-identical views. The
+whole sign-off of the first build (run close-5) passed 26 checks and failed
+``clocks`` only on a pending row that nothing failed any more; the release
+run on the second build ended ``SIGNOFF FAIL`` with 28 checks passed,
+``rebuilt``, ``record`` and ``clocks`` among them, and ``power`` and ``ir``
+failed. The project's own drop check passes at TT, SS and FF, as tabled under
+Power.
 
 .. list-table::
    :header-rows: 1
@@ -599,24 +604,18 @@ build ended ``SIGNOFF FAIL`` with 27 checks passed, ``rebuilt`` and
      - Figure
      - Limit
      - Cause
-   * - static drop, ``VSS``
-     - 2.60% at SS, 2.53% at FF
-     - 2.5%
-     - row ends 3.5 um from their last ``VSS`` finger beside the lane 1 interleaver, and the hold buffers placed there by the ECO, north of the keep-out's column, after four attempts of different kinds
-   * - clock slew at TT
-     - 61.7 ps at one clock pin
-     - 60 ps
-     - the flow repairs slew at SS and FF only
    * - power and drop checks of sign-off
      - stop before they run
      - n/a
-     - the command takes no ``macro_mw`` of zero (tool)
+     - the command takes no ``macro_mw`` of zero (tool); the project's drop check stands in
 
 Further open items:
 
-* Setup and hold margins are 5.9 ps (setup, SS) and 8.7 ps (hold, FF) in run close-4, with SRAM timing from typical
-  views only.
-* Sign-off checks 88 of the deck's 437 windows. The kit's metal and via rules over the whole GDS (``make klayout-beol``) found no marker of a rule that sign-off judges; one M1.S.4-5 marker, a rule that stock blocks break too, remains at (6.65, 116.78) um, at the V1 pad of ``_23788_`` that the ECO stage counted (run close-4).
+* Setup and hold margins are 30.3 ps (setup, SS) and 4.6 ps (hold, FF) in run
+  close-5, with SRAM timing from typical views only. Flat timing at a top has
+  read hold inside a block 4 to 6 ps worse than the block alone, so the top
+  should time the block flat, with its SPEF, before relying on that margin.
+* Sign-off checks 88 of the deck's 437 windows. The kit's metal and via rules over the whole GDS (``make klayout-beol``) found no marker of a rule that sign-off judges; one M1.S.4-5 marker, a rule that stock blocks break too, remains at (100.39, 72.76) um, at the router V1 pad that the ECO stage counted (run close-5).
 * The timing models match the flat design at the constraints' loads; their
   slope over other loads is ``write_timing_model``'s and is not checked, and
   only OpenSTA has read them.

@@ -180,3 +180,12 @@ column.
      - 0
      - 0 in 88 of 437 windows; whole GDS: none of a judged rule
      - core 40,769, cells 8,373 um2
+   * - ``close-5.rst``
+     - ``7dd29ba`` (layout), ``3f5b262`` (release)
+     - two clones built side by side, byte-identical views; row ends pulled in to their best-fed site, tree buffers moved beside both nets' fingers, registers off the trunk, port registers moved toward the clock's mean; whole sign-off FAIL only on a stale pending row, release run FAIL on power and ir alone (tool); drop 1.99% / 1.85% at TT, 2.14% / 2.03% at SS, 2.01% / 1.89% at FF
+     - +0.030 (SS)
+     - 0
+     - +0.005 (FF)
+     - 0
+     - 0 in 88 of 437 windows; whole GDS: none of a judged rule
+     - core 40,769, cells 8,516 um2
