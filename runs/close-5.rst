@@ -308,8 +308,18 @@ signoff/frame_builder.toml --release -j 12 --out build/signoff/release``,
 checks cannot run on the limits' ``macro_mw`` of zero, and the project's own
 drop check, which stands in for them, passes at every corner.
 
-CI on ``7dd29ba`` (``.ci/run`` on a clean clone with an empty ``HOME``, at a
-lowered priority beside the two layout builds) passed in 2,852 s.
+A third clone of ``eb9e375`` (``relE``, the flow inputs of ``7dd29ba`` and
+``3f5b262``), with an empty build folder, built the whole layout from
+synthesis at 8 threads (``make final views``, 5,112 s, beside the sign-off
+runs above). Its synthesis, floorplan, placement and clock-tree databases,
+its final DEF and its six text views were byte-identical to relC's, and
+``make views-compare`` passed against the committed views. A clean build of
+the release's files therefore gives the release's views without stage reuse.
 
-Not run: a CI pass on the final commit with the machine idle, and sign-off's
-own power and drop checks (tool).
+CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed on
+``7dd29ba`` in 2,852 s, at a lowered priority beside the two layout builds,
+and on ``6fc694a`` in 796 s beside relE's build.
+
+Not run: a CI pass with the machine idle, ``make signoff`` on relE (its
+views equal relC's and the committed ones), and sign-off's own power and
+drop checks (tool).
