@@ -126,6 +126,9 @@ proc trunk_delay_cells {port} {
 }
 
 set timing [violations]
+# hold below the repair's margin at the fast corner also calls for a round
+set hold_margin 18
+set hold_short [expr {[worst_slack -corner fast -min] < $hold_margin}]
 set leaves [sram_clocks_on_leaves]
 set ports [unbuffered_ports]
 set reset_port rst_n
@@ -133,11 +136,13 @@ set reset_flops {u_core_reset.stage1$_DFF_PN0_ u_core_reset.stage2$_DFF_PN0_}
 set trunk_cells [trunk_delay_cells $reset_port]
 set summary [open $reports/eco_summary.rpt w]
 puts $summary "timing before: [expr {[llength $timing] ? [join $timing {, }] : {met}}]"
+puts $summary [format "fast hold slack before %.1f ps, margin %d ps" [worst_slack -corner fast -min] $hold_margin]
 puts $summary "SRAM clock pins on leaf nets: [llength $leaves]"
 puts $summary "ports without a buffer: [llength $ports]"
 puts $summary "delay cells on the $reset_port trunk: [llength $trunk_cells]"
 
-if {[llength $timing] || [llength $leaves] || [llength $ports] || [llength $trunk_cells]} {
+set round [expr {[llength $timing] || $hold_short || [llength $leaves] || [llength $ports] || [llength $trunk_cells]}]
+if {$round} {
   # Unchanged cells stay where they are, so only new and resized cells move.
   set placed {}
   foreach inst [$block getInsts] {
@@ -253,7 +258,11 @@ if {[llength $timing] || [llength $leaves] || [llength $ports] || [llength $trun
 
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 10
+  # Sign-off read hold 5 ps below the flow's figure here (run close-5: 4.6 ps
+  # at FF against 10), and a flat top reads hold 4 to 6 ps worse than the
+  # block alone, so the margin is 18 ps (35 buffers more on close-5's routed
+  # database, setup unchanged).
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -327,14 +336,19 @@ if {[llength $timing] || [llength $leaves] || [llength $ports] || [llength $trun
 
 # router V1 pads at short M1 corners
 # Rerouting a case with its cut obstructed put the router's via back on the
-# same cut (run close-4), and M1.S.4-5 is among the rules that stock blocks
-# break, so the cases are only counted.
+# same cut (run close-4), so each case is closed by an M1 patch of its own
+# net, and the stage fails if a case has no patch or one is left.
 source $::env(SCRIPTS_DIR)/m1_corners.tcl
-puts $summary "M1 corner cases [llength [m1_corner_cases]]"
+set patches [m1_corner_fill]
+puts $summary "M1 corner cases [llength $patches], each closed by a patch"
+foreach entry $patches {
+  puts $summary "  [lindex $entry 0]: M1 patch [join [lindex $entry 1] { }]"
+}
 
 # The database is written ahead of extraction, which drops the router's patches.
+# After a round the timing below is read on the new wires.
 write_db $::env(OUTPUT_DB)
-if {[llength $timing] || [llength $leaves]} {
+if {$round} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef [file rootname $::env(OUTPUT_DB)].spef
 }
