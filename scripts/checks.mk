@@ -13,12 +13,12 @@ MODEL_LIBS := MODEL_LIBS_SS="$(call corner_libs,SS) $(MACRO_LIBS)" MODEL_LIBS_FF
 checks_db = $(or $(CHECKS_DB),$$(if [ -f $(CHECKS_FLOW_DIR)/6_final.odb ]; then echo $(CHECKS_FLOW_DIR)/6_final.odb; \
   else echo $(CHECKS_FLOW_DIR)/3_2_scan_stitch.odb; fi))
 
-.PHONY: own-checks check-scan check-x check-gds check-slvt check-abstract check-model check-cases
+.PHONY: own-checks check-scan check-x check-gds check-slvt check-m1 check-abstract check-model check-cases
 
-# all four run, whatever fails first
+# all five run, whatever fails first
 own-checks:
 	@failed=""; \
-	for check in check-scan check-x check-gds check-slvt; do \
+	for check in check-scan check-x check-gds check-slvt check-m1; do \
 	  $(MAKE) --no-print-directory -f $(abspath $(firstword $(MAKEFILE_LIST))) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
@@ -35,6 +35,10 @@ check-gds:
 
 check-slvt:
 	SLVT_DB=$(checks_db) openroad -exit -no_init $(REPO_ROOT)/scripts/check_slvt_share.tcl
+
+# router V1 pads at short M1 corners (M1.S.4-5), on the routed database
+check-m1:
+	M1_DB=$(CHECKS_FLOW_DIR)/6_final.odb openroad -exit -no_init $(REPO_ROOT)/scripts/check_m1_corners.tcl
 
 # hand-off views, once the routed layout has them
 check-abstract:
@@ -98,4 +102,8 @@ check-cases:
 	  || { echo "check-cases: no single feed, see $(CASES_DIR)/drop_single_feed.make.log"; exit 1; }
 	@$(call expect_failure,drop_single_feed,$(REPO_ROOT)/scripts/drop_check.sh $(checks_db) $(CASES_DIR)/drop_single_feed.tsv \
 	  $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz $(CASES_DIR)/drop $(CASES_DIR)/drop_single_feed.toml,FAIL VDD [0-9.]*% at .* above)
-	@echo "check-cases: all eight checks fail on their bad inputs"
+	@CASE_SOURCE_DB=$(CASES_SOURCE_DB) CASE_DB=$(CASES_DIR)/m1_pad_at_corner.odb openroad -exit -no_init \
+	  $(REPO_ROOT)/tests/cases/m1_pad_at_corner.tcl > $(CASES_DIR)/m1_pad_at_corner.make.log 2>&1 \
+	  || { echo "check-cases: no database with the pad, see $(CASES_DIR)/m1_pad_at_corner.make.log"; exit 1; }
+	@$(call expect_failure,m1_pad_at_corner,M1_DB=$(CASES_DIR)/m1_pad_at_corner.odb openroad -exit -no_init $(REPO_ROOT)/scripts/check_m1_corners.tcl,FAIL 1 router V1 pads within the M1.S.4-5 spacing)
+	@echo "check-cases: all nine checks fail on their bad inputs"
