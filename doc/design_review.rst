@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, in three
 independent passes: ordinary operation; limits, errors and mode changes; and
 the budgets. Each pass worked concrete cases through the plan and recomputed
 its figures. A second reading of the plan found five more cases (rows 16 to
-20), layout closure five more (rows 21 to 25), the hand-off views and the whole-GDS rule run two more (rows 26 and 27), the fourth drop attempt and the release rebuild five more (rows 28 to 32), the fifth drop attempt three more (rows 33 to 35), and its first sign-off one more (row 36). Each finding, its fix and the test or run that
+20), layout closure five more (rows 21 to 25), the hand-off views and the whole-GDS rule run two more (rows 26 and 27), the fourth drop attempt and the release rebuild five more (rows 28 to 32), the fifth drop attempt three more (rows 33 to 35), its first sign-off one more (row 36), and a later reading of the hold margins one more (row 37). Each finding, its fix and the test or run that
 covers it are listed below. Test names are runs of the top-level testbench
 (``tb/README.rst``) unless stated otherwise.
 
@@ -179,8 +179,8 @@ Findings
    * - 32
      - The router can leave a V1 landing pad 30 nm from a short corner of the pin it lands on (M1.S.4-5, 31 nm when every edge involved is shorter than 24 nm), a rule that the technology LEF does not carry.
      - minor
-     - Open. The ECO stage counts every router V1 pad that the deck's rule would flag. Rerouting such a net with its cut obstructed moved close-3's case, but put close-4's (``_23788_``) back on the same cut, so the stage does not reroute. The rule is among those that stock blocks break, which sign-off does not judge.
-     - close-3's case rerouted on a copy of its final database (0 M1.S.4-5 markers over the whole GDS afterwards); the count in run close-4
+     - The ECO stage finds every router V1 pad that the deck's rule would flag and closes each with an M1 patch of the pad's own net: the smallest rectangle that joins the pad to the net's shape across the marker, keeps 31 nm from other M1 and adds no pair of edges under 31 nm. The stage fails if a case has no such patch or one is left, and ``make check-m1`` runs the finder on the routed database. The earlier repair, a reroute with the cut obstructed, moved close-3's case but put close-4's (``_23788_``) back on the same cut.
+     - close-5's ECO database patched (``_35334_``), then the finish stage, the GDS and the deck over the whole GDS: 522,973 markers in 11 rules, none M1.S.4-5 (close-5: 522,974 in 12, one M1.S.4-5); the bad case of ``check-m1``; run close-6
    * - 33
      - The tree builder can leave a register on a branch net beside the buffers that it drives. In run close-4, lane 0's ``block_write_data[59]`` hung on a net with seven leaf buffers, an SRAM clock buffer and 16 fF of wire, and its clock pin read 61.7 ps of slew at typical against 60 ps. The flow repairs slew at SS and FF only and did not see it.
      - minor
@@ -201,3 +201,8 @@ Findings
      - serious
      - After the tree, every register that a port reaches through logic alone (scan enable, test mode and the clocks aside), or that reaches an output port, and that lies more than 30 ps from its clock's mean by the stage's estimate at the slow corner, moves to the leaf net of its tree within 40 um whose registers lie nearest the mean, if that gains 10 ps; a leaf buffer left without loads is removed, and the stage stops if a port register is still more than 45 ps from the mean at either corner. On close-5's placement it moved the 16 slot-free registers and removed one leaf buffer; the latest port register went from +55.9 to +37.9 ps by the stage's estimate.
      - the clock-tree summary; the whole sign-off of run close-5 (clocks, port_skew at SS, TT and FF)
+   * - 37
+     - Sign-off read less hold margin than the flow. In run close-5 the ECO stage, which repairs hold with a margin of 10 ps, read 10 ps at the fast corner, and sign-off read 4.6 ps at FF (``scan_in[12]`` into a capacity-table register). A flat top reads hold inside a block 4 to 6 ps worse than the block alone, so that margin would not survive integration.
+     - minor
+     - The ECO stage repairs hold with a margin of 18 ps, and a fast-corner hold slack below 18 ps calls for a round by itself. On close-5's routed database that took 35 hold buffers more than 10 ps did, with the same setup slack.
+     - trial of the ECO repair on close-5's routed database (10 ps: 2 buffers; 18 ps: 35); the whole sign-off of run close-6
