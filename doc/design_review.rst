@@ -180,7 +180,7 @@ Findings
      - The router can leave a V1 landing pad 30 nm from a short corner of the pin it lands on (M1.S.4-5, 31 nm when every edge involved is shorter than 24 nm), a rule that the technology LEF does not carry.
      - minor
      - The ECO stage finds every router V1 pad that the deck's rule would flag and closes each with an M1 patch of the pad's own net: the smallest rectangle that joins the pad to the net's shape across the marker, keeps 31 nm from other M1 and adds no pair of edges under 31 nm. The stage fails if a case has no such patch or one is left, and ``make check-m1`` runs the finder on the routed database. The earlier repair, a reroute with the cut obstructed, moved close-3's case but put close-4's (``_23788_``) back on the same cut.
-     - close-5's ECO database patched (``_35334_``), then the finish stage, the GDS and the deck over the whole GDS: 522,973 markers in 11 rules, none M1.S.4-5 (close-5: 522,974 in 12, one M1.S.4-5); the bad case of ``check-m1``; run close-6
+     - close-5's ECO database patched (``_35334_``), then the finish stage, the GDS and the deck over the whole GDS: 522,973 markers in 11 rules, none M1.S.4-5 (close-5: 522,974 in 12, one M1.S.4-5); the bad case of ``check-m1``; run close-6, where the router left no such pad (the stage patched none, ``check-m1`` passed, and the deck over the whole GDS found 523,003 markers in 11 rules, none M1.S.4-5)
    * - 33
      - The tree builder can leave a register on a branch net beside the buffers that it drives. In run close-4, lane 0's ``block_write_data[59]`` hung on a net with seven leaf buffers, an SRAM clock buffer and 16 fF of wire, and its clock pin read 61.7 ps of slew at typical against 60 ps. The flow repairs slew at SS and FF only and did not see it.
      - minor
@@ -204,5 +204,5 @@ Findings
    * - 37
      - Sign-off read less hold margin than the flow. In run close-5 the ECO stage, which repairs hold with a margin of 10 ps, read 10 ps at the fast corner, and sign-off read 4.6 ps at FF (``scan_in[12]`` into a capacity-table register). A flat top reads hold inside a block 4 to 6 ps worse than the block alone, so that margin would not survive integration.
      - minor
-     - The ECO stage repairs hold with a margin of 18 ps, and a fast-corner hold slack below 18 ps calls for a round by itself. On close-5's routed database that took 35 hold buffers more than 10 ps did, with the same setup slack.
-     - trial of the ECO repair on close-5's routed database (10 ps: 2 buffers; 18 ps: 35); the whole sign-off of run close-6
+     - Partly open. The ECO stage repairs hold with a margin of 18 ps, and a fast-corner hold slack below 18 ps calls for a round by itself; in run close-6 that added 35 hold buffers, and sign-off still read 4.25 ps at FF on the same path. The cause: the port budgets are external delays against the register nearest the clock's mean arrival, chosen when the SDC is read, and the stage reads the SDC before the routed parasitics, so its reference register is late once wires count and every port's hold reads up to 18 ps better than sign-off's. Reading the SDC after ``read_spef`` (and after ``estimate_parasitics`` in the tree and routing stages) is the fix; it is not yet built.
+     - trial of the ECO repair on close-5's routed database (10 ps: 2 buffers; 18 ps: 35); the whole sign-off of run close-6 (hold +0.0043 ns at FF); a trial on close-6's routed database with the SDC read after the parasitics (fast hold 4.97 ps before repair, 18 buffers to 18.06 ps, slow setup unchanged)

@@ -189,3 +189,12 @@ column.
      - 0
      - 0 in 88 of 437 windows; whole GDS: none of a judged rule
      - core 40,769, cells 8,516 um2
+   * - ``close-6.rst``
+     - ``3081d89`` (layout), ``1a05477`` (release)
+     - two clones built side by side from empty build folders, byte-identical views; ECO stage patches M1.S.4-5 pads (none left by this router) and repairs hold with 18 ps of margin; whole sign-off FAIL only on ``rebuilt`` before the views were committed, release run FAIL on power and ir alone (tool); drop 1.99% / 1.85% at TT, 2.14% / 2.03% at SS, 2.01% / 1.89% at FF; hold at FF +0.0043 ns, the flow's margin lost to a reference register chosen before the parasitics
+     - +0.033 (SS)
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0 in 88 of 437 windows; whole GDS: none of a judged rule, no M1.S.4-5
+     - core 40,769, cells 8,519 um2
