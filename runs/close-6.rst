@@ -219,8 +219,8 @@ drop check, which stands in for them, passes at every corner.
 
 CI (``.ci/run`` on a clean clone of ``5eb1c4c`` with an empty ``HOME``)
 passed in 1,344 s, beside ``make drop-corners``, the hold trial and the
-start of the release run.
+start of the release run, and on ``0166bd7`` (this record less its CI line)
+in 1,398 s with the machine otherwise idle.
 
 Not run: the layout with the SDC read after the parasitics (only the trial
-above), a CI pass with the machine idle, and sign-off's own power and drop
-checks (tool).
+above), and sign-off's own power and drop checks (tool).
