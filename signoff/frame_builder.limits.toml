@@ -19,10 +19,12 @@ top_supply_layer = "M7"
 # instance, and that model gives every size the same 1.345 pJ per clock edge:
 # 2.69 mW for an SRAM clocked on every cycle at 1.0 GHz. Each macro_mw is
 # therefore the estimate less 2.69 mW. The 256x64's model alone already draws
-# more than its 2 mW estimate, so it adds nothing. These figures hold while
-# every SRAM is clocked on every cycle.
+# more than its 2 mW estimate; the check takes only a power above zero, so it
+# adds the least amount, 0.01 mW, and the 256x64 is counted slightly above its
+# model, on the safe side. These figures hold while every SRAM is clocked on
+# every cycle.
 [power]
-macro_mw = { fakeram7_256x256 = 2.31, fakeram_256x128 = 0.31, fakeram_256x64 = 0.0 }
+macro_mw = { fakeram7_256x256 = 2.31, fakeram_256x128 = 0.31, fakeram_256x64 = 0.01 }
 
 # clocks
 [[timing.clock]]
