@@ -1,3 +1,20 @@
+# constraints on the built tree
+# Each port budget is an external delay against the register nearest its
+# clock's mean arrival (at_mean_arrival), and that register is chosen when the
+# constraints are read. OpenSTA cannot replace a reference pin once it is set,
+# so a stage reads the constraints on the built tree once, after its
+# parasitics: read before them, the choice counts no wire, and in close-6 the
+# ECO stage timed ports against a register whose clock came 16 ps late once
+# wires counted (hold +20.2 ps at FF where sign-off read +4.25 ps).
+proc read_tree_constraints {} {
+  if {[info exists ::tree_constraints_read]} {
+    error "the constraints on the built tree are read once a session"
+  }
+  set ::tree_constraints_read 1
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+}
+
 proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -298,10 +298,9 @@ foreach inst [$block getInsts] {
 puts [format "cts: %d clock buffers moved toward both nets' fingers, %.1f um in all" \
   $nudged [to_um $nudge_total]]
 
-# constraints on the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# constraints on the built tree, read after the estimate (common.tcl)
 estimate_parasitics -placement
+read_tree_constraints
 report_worst_slack -max
 report_worst_slack -min
 

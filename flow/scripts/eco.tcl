@@ -6,8 +6,6 @@ set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 unset_dont_use {HB*_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -22,6 +20,7 @@ if {![file exists $spef]} {
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+read_tree_constraints
 
 proc violations {} {
   set found {}

@@ -7,8 +7,6 @@ set reports $::env(REPORTS_DIR)
 set step $::env(ROUTE_STEP)
 file mkdir $reports
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 unset_dont_use {HB*_ASAP7_75t_*}
@@ -38,6 +36,7 @@ if {$step eq "global"} {
   # runs its own incremental routing while it repairs, so the flow's
   # incremental session opens only after it.
   estimate_parasitics -global_routing
+  read_tree_constraints
   repair_design -slew_margin 10 -cap_margin 10
   global_route -start_incremental
   detailed_placement
@@ -89,6 +88,11 @@ write_db $::env(OUTPUT_DB)
 if {$step eq "detailed"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef [file rootname $::env(OUTPUT_DB)].spef
+  # The summary below times the extracted wires (common.tcl).
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $::env(OUTPUT_DB)].spef
+  }
+  read_tree_constraints
 }
 
 # timing, tree and routing
