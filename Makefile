@@ -54,22 +54,24 @@ SIGNOFF_ARGS ?=
 
 .PHONY: power-sources routed-checks signoff drop-check drop-corners
 
-# static drop, in place of sign-off's drop check while that stops on the
-# limits' macro_mw of zero; the power table is the one that sign-off's power
-# check writes at the same corner
+# static drop by the flow's own analysis, a cross-check of sign-off's drop
+# check on the power table that sign-off's power check writes at the same
+# corner, with the same feed points and SRAM count
 DROP_CORNER ?= TT
 DROP_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
 drop-check:
 	$(REPO_ROOT)/scripts/drop_check.sh $(FINAL_DB) $(DROP_TABLE) \
 	  $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(DROP_CORNER)_nldm_220122.lib.gz $(CHECKS_DIR)/drop_$(DROP_CORNER)
 
-# the power tables at SS and FF, then the drop at each
+# sign-off's power and drop checks at SS and FF, each with its own folder,
+# then the own drop analysis on each power table
 drop-corners: $(FLOW_RESULTS)/6_final.gds
 	@mkdir -p build/signoff; failed=""; \
 	for corner in SS FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
-	  signoff run signoff/drop_$$lower.toml --only power,ir -j 4 --out build/signoff/drop-$$lower > build/signoff/drop-$$lower.log 2>&1; \
-	  tail -n 6 build/signoff/drop-$$lower.log; \
+	  signoff run signoff/drop_$$lower.toml --only power,ir -j 4 --out build/signoff/drop-$$lower > build/signoff/drop-$$lower.log 2>&1 \
+	    || failed="$$failed signoff-$$corner"; \
+	  grep -E '^(PASS|FAIL|ERROR|OPEN) |drop/|SIGNOFF' build/signoff/drop-$$lower.log; \
 	  $(MAKE) --no-print-directory drop-check DROP_CORNER=$$corner DROP_TABLE=build/signoff/drop-$$lower/power/instances.tsv \
 	    || failed="$$failed $$corner"; \
 	done; \

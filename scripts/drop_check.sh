@@ -2,10 +2,10 @@
 # usage: drop_check.sh DB POWER_TSV LIBERTY WORK_DIR [SOURCES]
 # Static drop of VDD and VSS against the limits' ir_drop_pct, by the flow's
 # own analysis (scripts/ir_probe.tcl), with each SRAM counted at its model's
-# power plus the limits' macro_mw. It stands in for sign-off's drop check,
-# which stops on a macro_mw of zero. POWER_TSV is the power table that
-# sign-off's power check writes before it stops; LIBERTY is a cell library of
-# the same corner, whose VDD sets the currents and the share.
+# power plus the limits' macro_mw: a cross-check of sign-off's drop check by
+# another analysis of the same currents. POWER_TSV is the power table that
+# sign-off's power check writes; LIBERTY is a cell library of the same
+# corner, whose VDD sets the currents and the share.
 set -uo pipefail
 
 db=${1:-}
