@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, in three
 independent passes: ordinary operation; limits, errors and mode changes; and
 the budgets. Each pass worked concrete cases through the plan and recomputed
 its figures. A second reading of the plan found five more cases (rows 16 to
-20), layout closure five more (rows 21 to 25), the hand-off views and the whole-GDS rule run two more (rows 26 and 27), the fourth drop attempt and the release rebuild five more (rows 28 to 32), the fifth drop attempt three more (rows 33 to 35), its first sign-off one more (row 36), and a later reading of the hold margins one more (row 37). Each finding, its fix and the test or run that
+20), layout closure five more (rows 21 to 25), the hand-off views and the whole-GDS rule run two more (rows 26 and 27), the fourth drop attempt and the release rebuild five more (rows 28 to 32), the fifth drop attempt three more (rows 33 to 35), its first sign-off one more (row 36), and a later reading of the hold margins one more (row 37), and the limits' SRAM count two more (rows 38 and 39). Each finding, its fix and the test or run that
 covers it are listed below. Test names are runs of the top-level testbench
 (``tb/README.rst``) unless stated otherwise.
 
@@ -159,7 +159,7 @@ Findings
    * - 28
      - The drop analysis added each SRAM's whole estimate (5, 3 or 2 mW) on top of the power that the kit's SRAM model already gives it for its clock (2.78 to 2.82 mW an SRAM, clocked on every cycle), so the eight were counted at 48 mW against the specification's 26 mW.
      - serious
-     - The limits add each estimate less the model's 2.69 mW, and nothing for the 256x64, whose model alone draws more than its 2 mW. The count holds while every SRAM is clocked on every cycle, so no SRAM clock is gated. Sign-off's power and drop checks stop on a ``macro_mw`` of zero, so ``make drop-check`` stands in with the same count.
+     - The limits add each estimate less the model's 2.69 mW, and the least that sign-off takes, 0.01 mW, for the 256x64, whose model alone draws more than its 2 mW (row 38). The count holds while every SRAM is clocked on (nearly) every cycle; four are behind the lanes' clock gates (row 39).
      - run count-1 (close-3's layout: 68.3 to 48.2 mW at TT, the drop 2.99% to 2.78% on VDD)
    * - 29
      - pdngen cuts the M6 mesh at every SRAM and its halo. The logic between two SRAM columns (the stager column, and the lane column between the block buffers and the interleavers) then hangs on its own M7 straps alone, fed from the north and south edges over about 90 um each way, and the mesh reaches the east edge only in the mapper's gap (6 VDD feed points).
@@ -202,7 +202,17 @@ Findings
      - After the tree, every register that a port reaches through logic alone (scan enable, test mode and the clocks aside), or that reaches an output port, and that lies more than 30 ps from its clock's mean by the stage's estimate at the slow corner, moves to the leaf net of its tree within 40 um whose registers lie nearest the mean, if that gains 10 ps; a leaf buffer left without loads is removed, and the stage stops if a port register is still more than 45 ps from the mean at either corner. On close-5's placement it moved the 16 slot-free registers and removed one leaf buffer; the latest port register went from +55.9 to +37.9 ps by the stage's estimate.
      - the clock-tree summary; the whole sign-off of run close-5 (clocks, port_skew at SS, TT and FF)
    * - 37
-     - Sign-off read less hold margin than the flow. In run close-5 the ECO stage, which repairs hold with a margin of 10 ps, read 10 ps at the fast corner, and sign-off read 4.6 ps at FF (``scan_in[12]`` into a capacity-table register). A flat top reads hold inside a block 4 to 6 ps worse than the block alone, so that margin would not survive integration.
+     - Sign-off read less hold margin than the flow. In run close-5 the ECO stage, which repaired hold with a margin of 10 ps, read 10 ps at the fast corner, and sign-off read 4.6 ps at FF (``scan_in[12]`` into a capacity-table register); in run close-6, with a margin of 18 ps, sign-off still read 4.25 ps on the same path. The port budgets are external delays against the register nearest the clock's mean arrival, chosen when the constraints are read, and the tree, routing and ECO stages read them before any parasitics, so their reference register was late once wires counted and every port's hold read up to 18 ps better than sign-off's. A flat top reads hold inside a block 4 to 6 ps worse than the block alone, so that margin would not survive integration.
      - minor
-     - Partly open. The ECO stage repairs hold with a margin of 18 ps, and a fast-corner hold slack below 18 ps calls for a round by itself; in run close-6 that added 35 hold buffers, and sign-off still read 4.25 ps at FF on the same path. The cause: the port budgets are external delays against the register nearest the clock's mean arrival, chosen when the SDC is read, and the stage reads the SDC before the routed parasitics, so its reference register is late once wires count and every port's hold reads up to 18 ps better than sign-off's. Reading the SDC after ``read_spef`` (and after ``estimate_parasitics`` in the tree and routing stages) is the fix; it is not yet built.
-     - trial of the ECO repair on close-5's routed database (10 ps: 2 buffers; 18 ps: 35); the whole sign-off of run close-6 (hold +0.0043 ns at FF); a trial on close-6's routed database with the SDC read after the parasitics (fast hold 4.97 ps before repair, 18 buffers to 18.06 ps, slow setup unchanged)
+     - The ECO stage repairs hold with a margin of 18 ps, and a fast-corner hold slack below 18 ps calls for a round by itself. The tree, routing and ECO stages read the constraints on the built tree once, after their parasitics (``read_tree_constraints``, ``flow/scripts/common.tcl``); a second reading in a session is an error, since OpenSTA keeps an input delay's first reference pin. In run close-7 the ECO stage read 4.8 ps before repair, inserted 44 hold buffers to reach 18 ps, and sign-off read +16.9 ps at FF, within 1.2 ps of the stage; setup at SS went from +32.7 to +28.4 ps.
+     - trial of the ECO repair on close-5's routed database (10 ps: 2 buffers; 18 ps: 35); a trial on close-6's routed database with the constraints read after the parasitics (4.97 ps before repair, 18 buffers to 18.06 ps); the whole sign-off of run close-7 (hold +0.0169 ns at FF, +0.0278 at SS)
+   * - 38
+     - The limits gave the 256x64 SRAM a ``macro_mw`` of 0.0, to add nothing to a model that alone draws more than the specification's 2 mW estimate. ``signoff validate`` accepts that file, but sign-off's power and drop checks refuse it when they run (``power.macro_mw: fakeram_256x64 must be a macro of the layout, with a power above zero``), so neither check ran for releases 1.1 to 1.3, which were therefore not signed off. Those releases listed the two checks as ``tool:`` rows in ``signoff/pending``, which was not true: the command states its rule, and the limits broke it.
+     - serious
+     - The limits add 0.01 mW, the least that the command takes, to each 256x64, which is then counted just above its model (2.79 and 2.83 mW against its 2 mW estimate in the workload, on the safe side); the 256x256 and 256x128 counts are unchanged. The ``tool:`` rows are gone.
+     - sign-off's own power and drop checks at TT, SS and FF on close-6's layout and on close-7's (``runs/close-7.rst``)
+   * - 39
+     - The SRAM count (row 28) was written as holding because no SRAM clock is gated, and that is not so: each lane's block buffer (256x64) and interleaver (256x128) are clocked by the lane's gated clock, which stops while the lane is idle. The kit's model counts an SRAM by its clock edges, so a gated SRAM is counted below an always-clocked one, and a 256x128 behind the gate falls below its 3 mW estimate when clocked on under 95.2% of cycles (a 256x64 below its 2 mW under 69%).
+     - minor
+     - Open, as a limit on the count, not changed in the design: gating idle lanes is part of the specification's clock gating. In the sustained workload, on which sign-off's power and drop checks count, the lanes' clocks run on 98.2% and 98.7% of cycles (from the SRAMs' internal power against the stager's ungated SRAMs), and the four SRAMs are counted at 2.79 and 2.83 mW (256x64) and 3.10 mW (256x128), each above its estimate. A workload with idler lanes would be counted below the estimates.
+     - sign-off's power table at TT on close-6's layout (``runs/close-7.rst``)

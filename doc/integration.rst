@@ -8,8 +8,8 @@ and loads the coded bits onto the symbols of each port's two MIMO streams by
 tone map, answering the MAC's frame requests through a capacity unit. The
 block is hardened as one flat level in ASAP7 on the seven-layer stack (M1 to
 M7). Its core runs on ``clk`` at 1.0 GHz and its APB slave on ``pclk`` at
-100 MHz. The routed layout holds 59,780 placed cells and eight SRAMs (run
-close-6), and it is placed and connected at the chip level as it stands. The
+100 MHz. The routed layout holds 59,800 placed cells and eight SRAMs (run
+close-7), and it is placed and connected at the chip level as it stands. The
 function behind the ports is in the Frame builder specification, and the
 ports, fields and registers are in the Frame builder interface.
 
@@ -107,14 +107,21 @@ mapper pins also stand, and where a finger is carried over a tone-map SRAM.
 
 Each SRAM is counted at its estimate, 26 mW for the eight: its model's clock
 power (1.345 pJ an edge) and leakage, 2.78 to 2.82 mW, plus the limits'
-``macro_mw``, which is the estimate less 2.69 mW and nothing for a 256x64.
-That count holds only while every SRAM is clocked on every cycle, as it is
-here. The block was analysed at 48.74 mW at TT, 45.79 mW at SS and 55.30 mW at FF (run close-6); at TT the SRAMs take 28.32 mW and the logic 20.42 mW. The limit is 2.5% of the supply per rail, taken as the
-block's share alone. The drop is measured from the strap ends, so the chip's
-drop up to those ends comes on top of it. Sign-off's drop check stops on the
-limits' ``macro_mw`` of zero, so the table gives the project's own drop check
-(``scripts/drop_check.sh``), which runs the flow's drop analysis on sign-off's
-power table and feed points.
+``macro_mw``, which is the estimate less 2.69 mW and 0.01 mW for a 256x64
+(the least that sign-off takes; releases 1.1 to 1.3 gave it zero, on which
+sign-off's power and drop checks stopped, so those releases were not signed
+off). The four SRAMs of the lanes are clocked behind the lanes' clock gates;
+in the sustained workload the lanes run on 98.2% and 98.7% of cycles and
+those SRAMs are still counted above their estimates. A workload with idler
+lanes is counted below them (Design review, Findings, row 39). Sign-off's power check
+counts the block at 48.76 mW at TT, 45.81 mW at SS and 55.32 mW at FF (run
+close-7); at TT the SRAMs take 28.34 mW and the logic 20.42 mW. The limit is
+2.5% of the supply per rail, taken as the block's share alone. The drop is
+measured from the strap ends, so the chip's drop up to those ends comes on
+top of it. The table gives sign-off's own drop check at each corner; the
+project's own drop check (``scripts/drop_check.sh``), another analysis of
+the same power table and feed points, read the same figures within 0.01
+points.
 
 .. list-table::
    :header-rows: 1
@@ -125,28 +132,27 @@ power table and feed points.
      - Left of the 2.5% share
      - Run
    * - TT (0.70 V)
-     - 1.99%
+     - 1.98%
      - 1.85%
-     - 0.51 points on ``VDD``, 0.65 on ``VSS``
-     - close-6
+     - 0.52 points on ``VDD``, 0.65 on ``VSS``
+     - close-7
    * - SS (0.63 V)
      - 2.14%
      - 2.03%
      - 0.36 points on ``VDD``, 0.47 on ``VSS``
-     - close-6
+     - close-7
    * - FF (0.77 V)
-     - 2.01%
+     - 2.00%
      - 1.89%
-     - 0.49 points on ``VDD``, 0.61 on ``VSS``
-     - close-6
+     - 0.50 points on ``VDD``, 0.61 on ``VSS``
+     - close-7
 
 The worst ``VDD`` drop lies at a level-6 buffer of the register clock tree
 near (129.1, 80.2) um at every corner, among the row ends beside the lane 1
 interleaver's halo, south of the block buffers and north of the keep-out,
 whose column the M7 straps reach from the north alone. The worst ``VSS`` drop
-lies at a lane 1 gated-clock buffer near (102.1, 88.6) um at SS, and at a
-fill cell near (108.5, 76.7) um at TT and FF, with the same figure at TT as
-the buffer had in run close-5. Both rails meet their 2.5% share at every
+lies at a lane 1 gated-clock buffer near (102.1, 88.6) um at TT and SS, and
+at a cell near (108.4, 76.7) um at FF. Both rails meet their 2.5% share at every
 corner. The figures hold while the clock tree's buffers keep their places
 beside both nets' M7 fingers; a change of the tree in an ECO at the chip
 level should be measured again.
@@ -284,22 +290,22 @@ and the block's see the same edge. The timing of the block assumes a
      - Run
    * - ``clk``
      - 1.0 ns (10 ns in shift)
-     - 0.373 ns
+     - 0.372 ns
      - 0.272 ns
      - 0.215 ns
-     - close-6
+     - close-7
    * - ``pclk``
      - 10 ns
      - 0.080 ns
      - 0.058 ns
      - 0.045 ns
-     - close-6
+     - close-7
 
 The figures are the mean arrival of each clock at the block's registers that
-sign-off reported on the final layout. There the clock skew is 63 ps,
-registers on port paths lie within 32 ps of the mean for ``clk`` at SS (29
+sign-off reported on the final layout. There the clock skew is 64 ps,
+registers on port paths lie within 30 ps of the mean for ``clk`` at SS (28
 ps at TT, 27 ps at FF; limit 50 ps), and the largest clock-pin slew inside
-the block is 31.0 ps at TT (limit 60 ps). The clock-tree stage keeps every
+the block is 30.6 ps at TT (limit 60 ps). The clock-tree stage keeps every
 register that a port reaches through logic alone, or that reaches an output
 port, within 45 ps of the mean by its own estimate (design review row 36); a
 top that retimes the block's ports against another reference should leave
@@ -472,7 +478,7 @@ the polarity of each chain depends on its length and on the inverters in its
 path, and it is traced from the netlist. The shift simulation holds ``rst_n``
 and ``presetn`` high, traces each chain's length and polarity from the
 netlist and shifts a random pattern through all 16 chains. It passed on the
-final netlists of runs close-4, close-5 and close-6. Capture (``scan_en`` at 0 with ``test_mode``
+final netlists of runs close-4 to close-7. Capture (``scan_en`` at 0 with ``test_mode``
 at 1) has no constraint mode of its own and is not timed.
 
 SRAMs
@@ -542,8 +548,8 @@ ports, and each timing model is written in a session with one corner loaded.
      - ``frame_builder_SS.spef``, ``frame_builder_TT.spef``, ``frame_builder_FF.spef``
      - one extraction, the same in each file, because the kit has one set of RC rules
 
-The views of run close-6 measure 128.2 MB (GDS), 598 KB (abstract), 679 to
-681 KB for each timing model, 315 KB and 314 KB for the constraints of
+The views of run close-7 measure 128.2 MB (GDS), 596 KB (abstract), 679 to
+681 KB for each timing model, 307 KB and 314 KB for the constraints of
 ``func`` and ``shift``, 7.1 MB (netlist) and 116 MB for each SPEF.
 
 How the timing models are made
@@ -580,7 +586,7 @@ close-6. ``make check-model``
 (``scripts/check_timing_model.sh``) times each model in a fresh session
 against the handed-off constraints and compares each port group's worst setup
 and hold slack with the flat routed design, within 5 ps. In runs close-4,
-close-5 and close-6 it passed at SS and FF, all 44 port groups within 5 ps; in run close-3 every
+close-5, close-6 and close-7 it passed at SS and FF, all 44 port groups within 5 ps; in run close-3 every
 output group had agreed within 0.1 ps, the resets' recovery within 0.2 ps and
 the inputs within 3.5 ps. In run close-2, before these corrections, 21 port groups at
 SS and 19 at FF were outside 5 ps, up to 131 ps on output hold and 307 ps on
@@ -589,40 +595,27 @@ recovery.
 Status
 ------
 
-The block is not signed off. Release 1.3 (commit ``1a05477``, tag ``1.3``)
-was built in two clones of the same files with byte-identical views. The
-whole sign-off of the first build (run close-6) passed 26 checks and failed
-``rebuilt`` only until its views were committed; the release run on the
-second build ended ``SIGNOFF FAIL`` with 28 checks passed, ``rebuilt``,
-``record`` and ``clocks`` among them, and ``power`` and ``ir`` failed. The
-project's own drop check passes at TT, SS and FF, as tabled under
-Power.
+The block is signed off. Release 1.4 (commit ``6f8aed3``, tag ``1.4``) was
+built in two clones of the same files with byte-identical views (run
+close-7); the release run on the second build ended ``SIGNOFF PASS`` with 30
+checks passed, sign-off's own power and drop checks among them. Releases
+1.1 to 1.3 were not signed off, because the limits gave the 256x64 SRAM a
+``macro_mw`` of zero, which sign-off's power and drop checks do not take
+(Design review, Findings, row 38).
 
-.. list-table::
-   :header-rows: 1
+Open items:
 
-   * - Check
-     - Figure
-     - Limit
-     - Cause
-   * - power and drop checks of sign-off
-     - stop before they run
-     - n/a
-     - the command takes no ``macro_mw`` of zero (tool); the project's drop check stands in
-
-Further open items:
-
-* Setup and hold margins are 32.7 ps (setup, SS) and 4.25 ps (hold, FF) in run
-  close-6, with SRAM timing from typical views only. Flat timing at a top has
-  read hold inside a block 4 to 6 ps worse than the block alone, so the top
-  should time the block flat, with its SPEF, before relying on that margin.
-  The worst hold path at FF is ``scan_in[12]`` into a capacity-table
-  register's scan input. The flow's hold repair kept 18 ps of margin against
-  another reference register than sign-off's (it chooses the register nearest
-  the clock's mean before the routed parasitics are read), so the margin did
-  not reach the block's sign-off; the fix is known and not yet built (Design
+* Setup and hold margins are 28.4 ps (setup, SS) and 16.9 ps (hold, FF) in
+  run close-7, with SRAM timing from typical views only. Flat timing at a top
+  has read hold inside a block 4 to 6 ps worse than the block alone, so the
+  top should time the block flat, with its SPEF, before relying on that
+  margin. The worst hold path at FF is an SRAM write-data input of the
+  stager; the worst port path is ``seg_tdata[59]`` at +17.4 ps (Design
   review, Findings, row 37).
-* Sign-off checks 88 of the deck's 437 windows. The kit's metal and via rules over the whole GDS (``make klayout-beol``) found no marker of a rule that sign-off judges, and no M1.S.4-5 marker (523,003 markers in 11 rules that stock blocks break too, run close-6). The ECO stage closes each router V1 pad that M1.S.4-5 would flag with an M1 patch of its net; close-6's router left none.
+* The SRAM count holds for the sustained workload; the lanes' SRAMs are
+  clocked behind the lanes' clock gates, and a workload with idler lanes is
+  counted below the estimates (Design review, Findings, row 39).
+* Sign-off checks 88 of the deck's 437 windows. The kit's metal and via rules over the whole GDS (``make klayout-beol``) found no marker of a rule that sign-off judges, and no M1.S.4-5 marker (523,427 markers in 11 rules that stock blocks break too, run close-7). The ECO stage closes each router V1 pad that M1.S.4-5 would flag with an M1 patch of its net; the routers of close-6 and close-7 left none.
 * The timing models match the flat design at the constraints' loads; their
   slope over other loads is ``write_timing_model``'s and is not checked, and
   only OpenSTA has read them.
@@ -631,5 +624,5 @@ Further open items:
 * A bit loader that waits for a missing tone map, or for one port's credits,
   holds the other ports (Design review, Findings, rows 16 and 17).
 
-Until the block's sign-off passes, a chip sign-off that requires each
-hardened block's passing result stays open.
+A chip sign-off that requires each hardened block's passing result can take
+release 1.4's.

@@ -500,10 +500,22 @@ own. Each SRAM is counted at its estimate: 5 mW for each 256x256, 3 mW for
 each 256x128 and 2 mW for each 256x64, 26 mW for the eight. The kit's SRAM
 model already gives every size 1.345 pJ a clock edge and 0.129 mW of leakage,
 2.78 to 2.82 mW for an SRAM clocked on every cycle, so the analysis adds each
-estimate less 2.69 mW (2.31 mW for a 256x256, 0.31 mW for a 256x128) and
-nothing for a 256x64, whose model alone exceeds its estimate. The eight are
-then counted at 28.3 mW. This holds while every SRAM is clocked on every
-cycle, so no SRAM clock is gated. The logic draws its power from the
+estimate less 2.69 mW (2.31 mW for a 256x256, 0.31 mW for a 256x128). A
+256x64's model alone exceeds its 2 mW estimate, and sign-off's power and drop
+checks take no SRAM power of zero, so each 256x64 adds the least they take,
+0.01 mW, and is counted at 2.79 to 2.83 mW, above its estimate. The eight are
+then counted at 28.3 mW. Releases 1.1 to 1.3 gave the 256x64 zero, on which
+sign-off's power and drop checks stopped, so those releases were not signed
+off (design review, row 38). The model counts an SRAM by its clock edges.
+The four SRAMs of the stager and the tone-map store are clocked on every
+cycle. Each lane's block buffer and interleaver are clocked behind the lane's
+clock gate, which stops an idle lane's clock: in the sustained workload each
+lane's clock runs on 98.2% (lane 0) and 98.7% (lane 1) of cycles, and those
+SRAMs are counted at 2.79 and 2.83 mW (256x64) and 3.10 mW (256x128), each
+above its estimate. A 256x128 behind a lane's gate falls below its 3 mW at
+under 95.2% of cycles clocked, a 256x64 below its 2 mW at under 69%; a
+workload with idler lanes is therefore counted below the estimates (design
+review, row 39). The logic draws its power from the
 sustained workload's activity, about 20 mW at TT.
 
 pdngen cuts the M6 mesh at every SRAM and its halo. The fakerams block only

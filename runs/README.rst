@@ -198,3 +198,121 @@ column.
      - 0
      - 0 in 88 of 437 windows; whole GDS: none of a judged rule, no M1.S.4-5
      - core 40,769, cells 8,519 um2
+   * - ``close-7.rst``
+     - ``bff06e0`` (layout), ``6f8aed3`` (release)
+     - sign-off's own power and drop checks on close-6's layout under the corrected limits (pass at TT, SS and FF); two clones built side by side from empty build folders, byte-identical views; the tree, routing and ECO stages read the port constraints after their parasitics; whole sign-off FAIL only on ``rebuilt`` before the views were committed, release run on the second ``SIGNOFF PASS``, 30 passed (tag 1.4); drop (sign-off) 1.98% / 1.85% at TT, 2.14% / 2.03% at SS, 2.00% / 1.89% at FF
+     - +0.028 (SS)
+     - 0
+     - +0.017 (FF)
+     - 0
+     - 0 in 88 of 437 windows; whole GDS: none of a judged rule, no M1.S.4-5
+     - core 40,769, cells 8,522 um2
+
+Releases
+--------
+
+Each release is a commit with a tag, whose release run (``signoff run
+signoff/frame_builder.toml --release``) was made on a clean build of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - Release run
+   * - 1.0
+     - ``18d54d4``
+     - close-3
+     - ``SIGNOFF FAIL``, 29 passed; failed ``ir`` alone (2.99% and 3.10% at TT under the old SRAM count, against 2.5%)
+   * - 1.1
+     - ``424bdd9``
+     - close-4
+     - ``SIGNOFF FAIL``, 27 passed; failed ``power`` and ``ir`` (they stop on the limits' ``macro_mw`` of zero) and ``clocks`` (61.7 ps of clock slew at one pin at TT, against 60 ps); the own drop check missed on VSS at SS and FF (2.60% and 2.53%)
+   * - 1.2
+     - ``3f5b262``
+     - close-5
+     - ``SIGNOFF FAIL``, 28 passed; failed ``power`` and ``ir`` alone (``macro_mw`` of zero)
+   * - 1.3
+     - ``1a05477``
+     - close-6
+     - ``SIGNOFF FAIL``, 28 passed; failed ``power`` and ``ir`` alone (``macro_mw`` of zero)
+   * - 1.4
+     - ``6f8aed3``
+     - close-7
+     - ``SIGNOFF PASS``, 30 passed (``make signoff SIGNOFF_ARGS=--release``, 1,775 s with the routed checks and the drop check); signed off
+
+Releases 1.1 to 1.3 were not signed off because the limits gave the 256x64
+SRAM a ``macro_mw`` of zero, which sign-off's power and drop checks do not
+take: both stopped with ``power.macro_mw: fakeram_256x64 must be a macro of
+the layout, with a power above zero``. The specification gives the 256x64 an
+estimate of 2 mW, not zero; the zero was the limits' way of adding nothing to
+a model that alone draws more than that, and ``signoff validate`` accepts it.
+Those releases carried the two checks as ``tool:`` rows in
+``signoff/pending``, which were not true: the command states its rule, and
+the limits broke it. The project's own drop check (``make drop-check``) stood
+in with the same SRAM count. The limits now add 0.01 mW to each 256x64
+(design review row 38); on close-6's layout sign-off's own checks then read
+what the own check had read (``runs/close-7.rst``).
+
+The drop against 2.5% went from 5.56% on VSS at TT under the old count (run
+signoff-2) to 3.10% (close-3) in five attempts. Under the new count, which
+alone took close-3 from 3.32% to 2.95% on VSS at SS (run count-1), the
+fourth attempt (the M6 mesh carried over the SRAMs, rail ends counted only
+under a whole finger) brought it to 2.60% (close-4), and the fifth (row ends
+pulled in to their best-fed site, the clock tree's buffers moved beside both
+nets' fingers, registers taken off the tree's trunk) to 2.03% (close-5, the
+same in close-6).
+
+Rebuilds
+--------
+
+Release 1.0's committed views do not rebuild from its files in a clean
+build: a clean checkout of ``08cbc8f`` built a layout near close-3's but not
+equal to it, and all six views differed. The ECO and finish stages and the
+views, run again on close-2's routed database with ``08cbc8f``'s scripts,
+gave byte-identical databases and views equal to the committed ones, and
+every stage's stored input hash equalled the one that ``08cbc8f``'s files
+give. Two clean builds of release 1.1's flow, two pairs of close-5's (the
+first pair on a machine since replaced), the pair of close-6's and the pair
+of close-7's repeated every stage. The difference therefore lies outside the
+committed files: in the host or the tool build of that clean build, which the
+stage hashes name only by the tools' version strings (run close-4, design
+review row 31). Since close-4 every stage hash carries the OpenROAD and Yosys
+versions and the thread count.
+
+CI times
+--------
+
+``.ci/run`` on a clean checkout with an empty ``HOME``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Time
+     - Machine and load
+   * - ``18d54d4``
+     - 1,672 s
+     - machine of close-3, beside other runs
+   * - ``f795243``
+     - 1,181 s
+     - machine of close-3, otherwise idle
+   * - ``8237bc1``
+     - 1,489 s
+     - machine of close-4, nearly idle
+   * - ``7dd29ba``
+     - 2,852 s
+     - machine of close-5 (more than twice as fast at layout), lowered priority beside two 8-thread layout builds
+   * - ``6fc694a``
+     - 796 s
+     - machine of close-5, beside one build
+   * - ``5eb1c4c``
+     - 1,344 s
+     - present machine, beside the drop check at SS and FF, a 4-thread timing trial and a release run of 10 jobs
+   * - ``0166bd7``
+     - 1,398 s
+     - present machine, otherwise idle
+
+The flow side (through placement) sets the time, and the testbench side
+(testbench, coverage and mutants) runs beside it.
