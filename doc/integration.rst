@@ -174,7 +174,7 @@ Signal pins stand on the die edge at a pitch of at least 0.192 um. North
 and south pins are on M5 and east and west pins on M4. No signal pin is on M6,
 where the M6 straps run to the east and west edges. The positions below are
 pin centres along the edge, from the final database of run close-4 (every
-pin the same in runs close-5 and close-6), and the
+pin the same in runs close-5 to close-7), and the
 abstract gives each pin's shape.
 
 .. list-table::
@@ -582,7 +582,7 @@ Two scripts check the views, and each was seen to fail on a bad input.
 ``scripts/check_abstract.py`` checks that the abstract is the die's size, that
 its 690 signal pins match the netlist and the models, that it has no M8, M9, V7
 or V8, and that its straps lie on the chip's pattern; it passed on run
-close-6. ``make check-model``
+close-6 and on run close-7. ``make check-model``
 (``scripts/check_timing_model.sh``) times each model in a fresh session
 against the handed-off constraints and compares each port group's worst setup
 and hold slack with the flat routed design, within 5 ps. In runs close-4,
