@@ -313,6 +313,9 @@ CI times
    * - ``0166bd7``
      - 1,398 s
      - present machine, otherwise idle
+   * - ``e744fa7``
+     - 1,348 s
+     - present machine, otherwise idle (run close-7)
 
 The flow side (through placement) sets the time, and the testbench side
 (testbench, coverage and mutants) runs beside it.

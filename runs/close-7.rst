@@ -274,3 +274,7 @@ rule run)::
 
 Its routed checks passed, and its drop check at TT read 1.98% and 1.85%, as
 relH's. ``6f8aed3`` is tagged ``1.4``, and release 1.4 is signed off.
+
+CI (``.ci/run`` on a clean clone of ``e744fa7`` with an empty ``HOME``)
+passed in 1,348 s with the machine otherwise idle; the later commits change
+only documents.
