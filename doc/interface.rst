@@ -222,11 +222,11 @@ All registers reset to 0 on a core reset.
    * - 0x004
      - ``STATUS``
      - RO
-     - sticky events: [0] ``seg_discard``, [1] ``seg_overrun``, [2] ``tm_length``, [3] ``tm_entry``, [4] ``tm_mismatch``, [5] ``frame_truncated``, [6] ``frame_late``, [7] ``req_rejected``
+     - sticky events: [0] ``seg_discard``, [1] ``seg_overrun``, [2] ``tm_length``, [3] ``tm_entry``, [4] ``tm_mismatch``, [5] ``frame_truncated``, [6] ``frame_late``, [7] ``req_rejected``, [8] ``frame_dropped``
    * - 0x008
      - ``STATUS_CLEAR``
      - WO
-     - a 1 clears the ``STATUS`` bit (bit 4 also clears ``TM_MISMATCH``)
+     - a 1 clears the ``STATUS`` bit (bit 4 also clears ``TM_MISMATCH``, bit 8 also clears ``FRAME_DROPS``)
    * - 0x00C
      - ``SEG_DISCARDS``
      - RO
@@ -239,6 +239,10 @@ All registers reset to 0 on a core reset.
      - ``IVL_CURRENT``
      - RO
      - [23:0] current interval index of each port
+   * - 0x018
+     - ``FRAME_DROPS``
+     - RO
+     - [7:0] ports that have dropped a frame (sticky)
    * - 0x020
      - ``HALF_CYCLE``
      - RW
@@ -289,9 +293,15 @@ Where requests meet
    * - credit return and a flit of the same port in one cycle
      - both counted; the count changes by 0
    * - dispatch of several eligible ports
-     - round robin, starting after the last port served
-   * - frames without PBs on several ports
-     - lowest port first, only while no PB is waiting
+     - round robin, starting after the last port served; a port is eligible only while the bit loader opens it
+   * - a port waiting for a tone map or for credits, and other ports
+     - the other ports' PBs are dispatched and loaded; the waiting port's PBs stay in its stager slots, and its pad, if it has reached it, keeps its place
+   * - pads ready on several ports, and a waiting PB
+     - the pads first, lowest port first, then the PB
+   * - order of flits across ports
+     - the order in which the loader takes PBs and pads; within a port, blocks and symbols leave in order, and a port's frames one after the other
+   * - a frame dropped for a missing map
+     - ``frame_dropped`` and the port's ``FRAME_DROPS`` bit; the frame's remaining PBs are discarded, and the port's next frame follows it
    * - request for a port with two unfinished frames
      - rejected with ``QUEUE_FULL``
    * - an event and ``STATUS_CLEAR`` of its bit in one cycle

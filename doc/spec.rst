@@ -48,9 +48,14 @@ Data flows from west to east.
      - none
 
 A PB of a port is dispatched to a lane only against a frame descriptor of
-that port. The lanes encode PBs in the order they receive them, and the bit
-loader takes PBs in exactly the dispatch order, so a lane never holds a PB that
-the loader cannot take next.
+that port, and only when the bit loader opens the port: the PB belongs to the
+frame that the loader is loading for that port, the port's mapper credits for
+the whole PB are reserved, and the tone maps that the PB will meet are
+loaded. The lanes encode PBs in the order they receive them, and the bit
+loader takes PBs in exactly the dispatch order. A PB in a lane therefore never
+waits for a credit or, but for the cases under `Late maps and dropped
+frames`_, for a map, and a port that waits for either holds its PBs in its own
+stager slots, not in a lane.
 
 Segment stager
 --------------
@@ -106,8 +111,8 @@ Dispatch
 
 The stager keeps a queue of two descriptors per port, each with its code rate
 and the number of PBs still to send. Descriptors with no PB are not queued.
-Port p is eligible when its head descriptor has PBs to send and p has a
-complete slot. Eligible ports are served round robin, starting after the last
+Port p is eligible when its head descriptor has PBs to send, p has a
+complete slot and the bit loader opens p (`Opening a port`_). Eligible ports are served round robin, starting after the last
 port served, and port 0 is served first after reset. The PB goes to the
 lowest-numbered lane that has a free block buffer slot, and is taken from the
 port's older complete slot. The stager writes the 65 words into the lane in
@@ -293,40 +298,117 @@ every slot of its two port-streams whose tag is the old index is invalidated.
 Frame loading
 ~~~~~~~~~~~~~
 
-Each port has a queue of two descriptors. The loader fills a frame's symbols
-in order, and within a symbol stream 0 before stream 1. The bits of a
-stream-symbol are the total of the valid slot whose tag is that symbol's
-interval. When no such slot exists the loader waits for it and raises
-``frame_late``. A stream-symbol with a total of 0 carries nothing.
+Each port has a queue of two descriptors. The older unfinished frame of a
+port is its current frame. The loader fills a frame's symbols in order, and
+within a symbol stream 0 before stream 1. The bits of a stream-symbol are the
+total of the valid slot whose tag is that symbol's interval. A stream-symbol
+with a total of 0 carries nothing.
 
 The loader takes PBs in dispatch order. Each PB's coded bits continue the
 port's current frame where the previous PB of that frame ended. After the
 frame's last PB, or at once for a frame with no PB, the loader sends zero pad
-bits to the end of the frame's last symbol. A frame without PBs is started when
-the next PB in dispatch order belongs to a later frame of its port, or else
-when no PB is waiting, lowest port first. If the frame's symbols are full
-before its PBs are, the remaining coded bits are dropped and
-``frame_truncated`` is raised once for the frame, so every frame ends exactly
-at its last symbol. A truncated frame is finished when its last PB has been
-dropped.
+bits to the end of the frame's last symbol, at most one 64-bit flit every two
+cycles. If the frame's symbols are full before its PBs are, the remaining
+coded bits are dropped and ``frame_truncated`` is raised once for the frame,
+so every frame ends exactly at its last symbol. A truncated frame is finished
+when its last PB has been dropped.
+
+When the loader is free it takes, in this order: the pad of a current frame
+whose PBs are all loaded (or that has none), whose port has a credit and
+whose next stream-symbol has its map, lowest port first; else the next PB in
+dispatch order. A PB, once taken, is loaded to its end without a pause. A pad
+pauses when its port has no credit or its next stream-symbol has no map; the
+loader then keeps the pad's place and does other work.
 
 Bits leave in flits of up to 64 bits, bit 0 first. A flit never spans two
 stream-symbols or two PBs: it ends when it holds 64 bits, at the end of a
 stream-symbol, and at the end of a PB or of the pad. ``map_sym_start`` marks
 the first flit of a stream-symbol and ``map_sym_end`` the last.
 
+Opening a port
+~~~~~~~~~~~~~~
+
+The loader opens port p to dispatch while p's current frame has PBs not yet
+dispatched and either the frame is being dropped, or both of these hold:
+
+* p's credit count is at least the credits reserved for p plus the
+  reservation R of the frame's rate;
+* both streams of p have a valid map for the interval at which the frame's
+  loading stands and, if the frame's remaining symbols enter another
+  interval, for the next interval.
+
+The loader reserves R credits for each PB of p at its dispatch and releases
+them when it has taken the PB's last beat. A PB of C coded bits meets at most
+the 128 stream-symbols of a 64-symbol frame, so it sends at most
+ceil(C / 64) + 127 flits, and R adds two flits that the previous frame of the
+port may still have in the link's last stage when the port opens:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - C
+     - R (flits)
+   * - 1/2
+     - 8,320
+     - 259
+   * - 16/21
+     - 5,460
+     - 215
+   * - 16/18
+     - 4,680
+     - 203
+
+The PBs of a port's next frame wait in the port's stager slots until its
+current frame is finished, pad included. A port's PBs in the lanes thus
+always belong to its current frame and always have their credits.
+
+Late maps and dropped frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame waits for a map when the second condition above fails while it has
+PBs to dispatch, or when its pad reaches a stream-symbol without a map. The
+event ``frame_late`` is raised when the wait begins, once for each wait.
+Nothing shared is held while a frame waits: its PBs stay in its port's stager
+slots and the loader does other work. The wait ends when the maps are loaded.
+The frame is dropped instead when its port's interval index changes for the
+second time during the wait, or after 255 to 256 periods of 65,536 cycles
+(16,711,680 to 16,777,216 cycles) of waiting, so that no frame waits for
+ever for a map that does not come.
+
+A map released by an interval change after a PB's dispatch, or a PB that
+runs past the next interval where an interval holds fewer bits than the
+port's PBs in the lanes, can leave a PB in the loader at a stream-symbol
+without a map. The loader does not wait there: the frame is dropped at once.
+
+A dropped frame sends no more flits. Its last flit on the link was the last
+of a complete stream-symbol; its later symbols and its pad are not sent. Its
+port's PBs still in the lanes, and the PBs of the frame still to come, are
+dispatched without the conditions above, taken in dispatch order and
+discarded, so the MAC sends the frame's segments as for any other frame. The
+frame is finished when its last PB has been discarded, or at once if it has no
+PB in a lane or to come. The event ``frame_dropped`` is raised once for the
+frame, and ``FRAME_DROPS`` records its port. The port's later frames are
+loaded normally.
+
+The bound on what a waiting port holds is therefore: nothing while it waits
+for a credit or for a map before a PB is dispatched, and, for a dropped frame,
+the lane time of its PBs, which are taken at one beat a cycle.
+
 Credits
 ~~~~~~~
 
 The loader keeps one credit count per port, 0 after a core reset. Each
 ``map_credit[p]`` pulse adds one, and each flit of port p spends one. A flit is
-sent only against a credit, and the loader does no work for a port whose count
-is 0. It holds its other work while it waits, so
-the mapper must return credits for each port independently of the others. The
-mapper should have room for one full symbol of a port (320 flits at 10 bits on
-every carrier) plus the flits of one PB (131 at rate 1/2, plus one for each
-stream-symbol boundary that the PB crosses), so that a port waiting for
-credits holds the other ports for at most one symbol.
+sent only against a credit. Because a PB is dispatched only against a
+reservation of R credits, the loader never waits in a PB for a credit, and a
+port without credits holds no other port. The mapper must have room for at
+least R flits of each port at the rates the port uses (259 covers them all),
+or the port's PBs are never dispatched. It should have room for one full
+symbol of the port (320 flits at 10 bits on every carrier) plus R, so that a
+port can dispatch its next PB while the mapper still holds a symbol. A port
+whose mapper stops returning credits stops before its next PB when fewer than
+R credits are free, and in its pad when it has no credit left.
 
 Register bridge
 ---------------
