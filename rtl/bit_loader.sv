@@ -29,10 +29,7 @@ module bit_loader
 
   input  logic                  desc_valid,
   input  logic [2:0]            desc_port,
-  // the lane marks the last beat of every PB, so the rate is not needed here
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]            desc_rate,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]            desc_pb_count,
   input  logic [6:0]            desc_sym_count,
   input  logic [2:0]            desc_start_interval,
@@ -46,6 +43,7 @@ module bit_loader
   input  logic                  dispatch_valid,
   input  logic [LANE_BITS-1:0]  dispatch_lane,
   input  logic [2:0]            dispatch_port,
+  output logic [7:0]            dispatch_open,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]            dispatch_rate,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -65,7 +63,8 @@ module bit_loader
   output logic                  event_tm_mismatch,
   output logic [3:0]            event_tm_stream,
   output logic                  event_frame_truncated,
-  output logic                  event_frame_late
+  output logic                  event_frame_late,
+  output logic [7:0]            event_frame_dropped
 );
 
   // tone-map slots
@@ -95,6 +94,11 @@ module bit_loader
   logic                               chunk_sym_end;
   logic                               chunk_close;
   logic                               chunk_accept;
+
+  // credits seen by the loader
+  logic [PORTS-1:0][10:0]             credit_count;
+  logic [PORTS-1:0]                   credit_ready;
+  logic                               packer_idle;
 
   tone_map_store u_store (
     .clk                (clk),
@@ -150,12 +154,16 @@ module bit_loader
     .rst_n                 (rst_n),
     .desc_valid            (desc_valid),
     .desc_port             (desc_port),
+    .desc_rate             (desc_rate),
     .desc_pb_count         (desc_pb_count),
     .desc_sym_count        (desc_sym_count),
     .desc_start_interval   (desc_start_interval),
     .desc_interval_count   (desc_interval_count),
     .desc_interval_step    (desc_interval_step[63:1]),
     .desc_full             (desc_full),
+    .dispatch_valid        (dispatch_valid),
+    .dispatch_port         (dispatch_port),
+    .dispatch_open         (dispatch_open),
     .pb_waiting            (pb_waiting),
     .pb_port               (pb_port),
     .beat_valid            (beat_valid),
@@ -169,6 +177,10 @@ module bit_loader
     .slot_valid            (slot_valid),
     .slot_tag              (slot_tag),
     .slot_total            (slot_total),
+    .ivl_current           (ivl_current),
+    .credit_count          (credit_count),
+    .credit_ready          (credit_ready),
+    .packer_idle           (packer_idle),
     .chunk_valid           (chunk_valid),
     .chunk_bits            (chunk_bits),
     .chunk_size            (chunk_size),
@@ -179,7 +191,8 @@ module bit_loader
     .chunk_close           (chunk_close),
     .chunk_accept          (chunk_accept),
     .event_frame_truncated (event_frame_truncated),
-    .event_frame_late      (event_frame_late)
+    .event_frame_late      (event_frame_late),
+    .event_frame_dropped   (event_frame_dropped)
   );
 
   flit_packer u_packer (
@@ -202,7 +215,10 @@ module bit_loader
     .map_sym_end   (map_sym_end),
     .map_count     (map_count),
     .map_credit    (map_credit),
-    .map_init      (map_init)
+    .map_init      (map_init),
+    .credit_count  (credit_count),
+    .credit_ready  (credit_ready),
+    .idle          (packer_idle)
   );
 
 endmodule

@@ -22,7 +22,11 @@ module flit_packer
   output logic             map_sym_end,
   output logic [6:0]       map_count,
   input  logic [PORTS-1:0] map_credit,
-  output logic             map_init
+  output logic             map_init,
+
+  output logic [PORTS-1:0][10:0] credit_count,
+  output logic [PORTS-1:0] credit_ready,
+  output logic             idle
 );
 
   // flit being filled
@@ -52,6 +56,9 @@ module flit_packer
   assign send_port = overflow ? flit_port : chunk_port;
   assign can_send = credit_ok[send_port];
   assign chunk_accept = !overflow && can_send;
+  assign credit_count = credit;
+  assign credit_ready = credit_ok;
+  assign idle = !overflow && fill == 6'd0;
   assign take = chunk_valid && chunk_accept;
 
   assign total = 7'(fill) + chunk_size;

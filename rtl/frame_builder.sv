@@ -130,6 +130,8 @@ module frame_builder
   logic [3:0]                event_tm_stream;
   logic                      event_frame_truncated;
   logic                      event_frame_late;
+  logic [PORTS-1:0]          event_frame_dropped;
+  logic [PORTS-1:0]          dispatch_open;
   logic                      event_req_rejected;
 
   segment_stager u_stager (
@@ -155,6 +157,7 @@ module frame_builder
     .dispatch_lane     (dispatch_lane),
     .dispatch_port     (dispatch_port),
     .dispatch_rate     (dispatch_rate),
+    .dispatch_open     (dispatch_open),
     .event_seg_discard (event_seg_discard),
     .event_seg_overrun (event_seg_overrun)
   );
@@ -247,6 +250,7 @@ module frame_builder
     .dispatch_lane         (dispatch_lane),
     .dispatch_port         (dispatch_port),
     .dispatch_rate         (dispatch_rate),
+    .dispatch_open         (dispatch_open),
     .lane_out_valid        (lane_out_valid),
     .lane_out_data         (lane_out_data),
     .lane_out_count        (lane_out_count),
@@ -260,7 +264,8 @@ module frame_builder
     .event_tm_mismatch     (event_tm_mismatch),
     .event_tm_stream       (event_tm_stream),
     .event_frame_truncated (event_frame_truncated),
-    .event_frame_late      (event_frame_late)
+    .event_frame_late      (event_frame_late),
+    .event_frame_dropped   (event_frame_dropped)
   );
 
   register_bridge u_bridge (
@@ -292,7 +297,8 @@ module frame_builder
     .event_tm_stream       (event_tm_stream),
     .event_frame_truncated (event_frame_truncated),
     .event_frame_late      (event_frame_late),
-    .event_req_rejected    (event_req_rejected)
+    .event_req_rejected    (event_req_rejected),
+    .event_frame_dropped   (event_frame_dropped)
   );
 
   // chains are stitched in the layout

@@ -6,12 +6,17 @@ module frame_loader
 
   input  logic                                desc_valid,
   input  logic [2:0]                          desc_port,
+  input  logic [1:0]                          desc_rate,
   input  logic [7:0]                          desc_pb_count,
   input  logic [6:0]                          desc_sym_count,
   input  logic [2:0]                          desc_start_interval,
   input  logic [2:0]                          desc_interval_count,
   input  logic [63:1]                         desc_interval_step,
   output logic [PORTS-1:0]                    desc_full,
+
+  input  logic                                dispatch_valid,
+  input  logic [2:0]                          dispatch_port,
+  output logic [PORTS-1:0]                    dispatch_open,
 
   input  logic                                pb_waiting,
   input  logic [2:0]                          pb_port,
@@ -27,6 +32,11 @@ module frame_loader
   input  logic [PORT_STREAMS-1:0][1:0]        slot_valid,
   input  logic [PORT_STREAMS-1:0][1:0][2:0]   slot_tag,
   input  logic [PORT_STREAMS-1:0][1:0][13:0]  slot_total,
+  input  logic [3*PORTS-1:0]                  ivl_current,
+
+  input  logic [PORTS-1:0][10:0]              credit_count,
+  input  logic [PORTS-1:0]                    credit_ready,
+  input  logic                                packer_idle,
 
   output logic                                chunk_valid,
   output logic [7:0]                          chunk_bits,
@@ -39,7 +49,8 @@ module frame_loader
   input  logic                                chunk_accept,
 
   output logic                                event_frame_truncated,
-  output logic                                event_frame_late
+  output logic                                event_frame_late,
+  output logic [PORTS-1:0]                    event_frame_dropped
 );
 
   localparam logic [2:0] IDLE = 3'd0;
@@ -47,6 +58,17 @@ module frame_loader
   localparam logic [2:0] LOOK = 3'd2;
   localparam logic [2:0] MOVE = 3'd3;
   localparam logic [2:0] DROP = 3'd4;
+
+  // A PB meets at most the 128 stream-symbols of a 64-symbol frame, so it
+  // sends at most ceil(C / 64) + 127 flits. Two more cover flits of the
+  // port's previous frame that may still be in the packer when the port opens.
+  function automatic logic [11:0] reservation(logic [1:0] rate);
+    case (rate)
+      RATE_16_21: return 12'd215;
+      RATE_16_18: return 12'd203;
+      default:    return 12'd259;
+    endcase
+  endfunction
 
   // current frame of each port
   logic [PORTS-1:0]             active;
@@ -59,6 +81,7 @@ module frame_loader
   logic [PORTS-1:0]             fresh;
   logic [PORTS-1:0][13:0]       ss_left;
   logic [PORTS-1:0][62:0]       step;
+  logic [PORTS-1:0][1:0]        rate;
 
   // queued frame of each port
   logic [PORTS-1:0]             queued;
@@ -67,6 +90,7 @@ module frame_loader
   logic [PORTS-1:0][2:0]        queued_interval;
   logic [PORTS-1:0][2:0]        queued_interval_count;
   logic [PORTS-1:0][62:0]       queued_step;
+  logic [PORTS-1:0][1:0]        queued_rate;
 
   logic [PORTS-1:0]             finish_here;
   logic [PORTS-1:0]             take_queued;
@@ -74,6 +98,38 @@ module frame_loader
   logic [PORTS-1:0]             desc_queue;
   logic [PORTS-1:0]             active_next;
   logic [PORTS-1:0]             queued_next;
+  logic [62:0]                  desc_step_kept;
+
+  // dispatch gate and credit reservations
+  logic [PORTS-1:0][7:0]        undispatched;
+  logic [PORTS-1:0][11:0]       reserved;
+  logic [PORTS-1:0][3:0]        reserved_pbs;
+  logic [PORTS-1:0]             reserve;
+  logic [PORTS-1:0]             release_pb;
+  logic [PORTS-1:0]             credit_enough;
+
+  // maps ahead of each port
+  logic [PORTS-1:0][2:0]        interval_after;
+  logic [PORTS-1:0]             maps_here;
+  logic [PORTS-1:0]             maps_after;
+  logic [PORTS-1:0]             maps_ready;
+  logic [PORTS-1:0][2:0]        pad_interval;
+  logic [PORTS-1:0]             pad_stream;
+  logic [PORTS-1:0]             pad_map;
+  logic [PORTS-1:0]             at_end;
+
+  // waits for a map
+  logic [PORTS-1:0]             work_here;
+  logic [PORTS-1:0]             busy_port;
+  logic [PORTS-1:0]             waiting;
+  logic [PORTS-1:0]             waiting_next;
+  logic [PORTS-1:0][1:0]        wait_changes;
+  logic [PORTS-1:0][7:0]        wait_ticks;
+  logic [PORTS-1:0]             wait_drop;
+  logic [PORTS-1:0]             ivl_change;
+  logic [3*PORTS-1:0]           ivl_last;
+  logic [15:0]                  prescaler;
+  logic                         tick;
 
   // frame being worked on
   logic [2:0]                   phase;
@@ -86,7 +142,6 @@ module frame_loader
   logic                         work_fresh;
   logic [13:0]                  work_ss_left;
   logic                         work_first;
-  logic                         late_raised;
 
   logic [2:0]                   phase_next;
   logic                         work_pad_next;
@@ -97,7 +152,6 @@ module frame_loader
   logic                         work_fresh_next;
   logic [13:0]                  work_ss_left_next;
   logic                         work_first_next;
-  logic                         late_raised_next;
 
   logic                         stall;
   logic                         produce;
@@ -105,14 +159,15 @@ module frame_loader
   logic                         finish;
   logic                         step_shift;
   logic                         truncated;
-  logic                         late;
+  logic                         look_drop;
   logic [7:0]                   bits_next;
   logic [6:0]                   size_next;
   logic                         sym_end_next;
   logic                         close_next;
 
   // job choice
-  logic [PORTS-1:0]             pad_only;
+  logic [PORTS-1:0]             pad_ready;
+  logic [PORTS-1:0]             pad_ready_next;
   logic                         pad_found;
   logic [2:0]                   pad_port;
   logic                         pick_go;
@@ -135,21 +190,60 @@ module frame_loader
 
   assign stall = chunk_valid & ~chunk_accept;
 
+  // maps ahead, from each port's stored place in its frame
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      interval_after[port] = (interval[port] + 3'd1 == interval_count[port]) ? 3'd0 : interval[port] + 3'd1;
+      maps_here[port] = 1'b1;
+      maps_after[port] = 1'b1;
+      for (int s = 0; s < STREAMS; s++) begin
+        maps_here[port] &= (slot_valid[2 * port + s][0] && slot_tag[2 * port + s][0] == interval[port])
+                         || (slot_valid[2 * port + s][1] && slot_tag[2 * port + s][1] == interval[port]);
+        maps_after[port] &= (slot_valid[2 * port + s][0] && slot_tag[2 * port + s][0] == interval_after[port])
+                          || (slot_valid[2 * port + s][1] && slot_tag[2 * port + s][1] == interval_after[port]);
+      end
+      maps_ready[port] = maps_here[port] && (step[port] == '0 || maps_after[port]);
+
+      // the stream-symbol that a pause in the pad waits for
+      pad_interval[port] = (fresh[port] || !stream[port] || !step[port][0]) ? interval[port] : interval_after[port];
+      pad_stream[port] = fresh[port] ? stream[port] : !stream[port];
+      pad_map[port] = (slot_valid[2 * port + int'(pad_stream[port])][0]
+                       && slot_tag[2 * port + int'(pad_stream[port])][0] == pad_interval[port])
+                    || (slot_valid[2 * port + int'(pad_stream[port])][1]
+                       && slot_tag[2 * port + int'(pad_stream[port])][1] == pad_interval[port]);
+      at_end[port] = !fresh[port] && stream[port] && syms_after[port] == 6'd0;
+    end
+  end
+
+  // port states for the gate, the pads and the waits
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      work_here[port] = phase != IDLE && work_port == 3'(port);
+      credit_enough[port] = {2'b00, credit_count[port]} >= {1'b0, reserved[port]} + {1'b0, reservation(rate[port])};
+      pad_ready_next[port] = active[port] && !dropping[port] && !work_here[port] && pbs_left[port] == 8'd0
+                           && ((ss_left[port] == 14'd0 && at_end[port])
+                               || (credit_ready[port] && (ss_left[port] != 14'd0 || pad_map[port])));
+      waiting_next[port] = active[port] && !dropping[port] && !work_here[port]
+                         && ((undispatched[port] != 8'd0 && !maps_ready[port])
+                             || (pbs_left[port] == 8'd0 && ss_left[port] == 14'd0 && !at_end[port] && !pad_map[port]));
+      ivl_change[port] = ivl_current[3 * port +: 3] != ivl_last[3 * port +: 3];
+    end
+  end
+
   always_comb begin
     pad_found = 1'b0;
     pad_port = '0;
     for (int port = PORTS - 1; port >= 0; port--) begin
-      pad_only[port] = active[port] && !dropping[port] && pbs_left[port] == 8'd0;
-      if (pad_only[port]) begin
+      if (pad_ready[port]) begin
         pad_found = 1'b1;
         pad_port = 3'(port);
       end
     end
   end
 
-  // a waiting PB goes first, frames without PBs only when none waits
-  assign pick_port = pb_waiting ? pb_port : pad_port;
-  assign pick_go = pb_waiting ? active[pb_port] : pad_found;
+  // a ready pad goes first, then the next PB in dispatch order
+  assign pick_port = pad_found ? pad_port : pb_port;
+  assign pick_go = pad_found || (pb_waiting && active[pb_port]);
 
   assign look_stream = {work_port, work_stream};
   assign look_hit0 = slot_valid[look_stream][0] && slot_tag[look_stream][0] == work_interval;
@@ -181,13 +275,12 @@ module frame_loader
     work_fresh_next = work_fresh;
     work_ss_left_next = work_ss_left;
     work_first_next = work_first;
-    late_raised_next = late_raised;
     produce = 1'b0;
     writeback = 1'b0;
     finish = 1'b0;
     step_shift = 1'b0;
     truncated = 1'b0;
-    late = 1'b0;
+    look_drop = 1'b0;
     beat_pop = 1'b0;
     beat_shift = 1'b0;
     pb_done = 1'b0;
@@ -209,7 +302,7 @@ module frame_loader
           work_first_next = 1'b0;
           if (dropping[pick_port]) begin
             phase_next = DROP;
-          end else if (pbs_left[pick_port] == 8'd0 || ss_left[pick_port] == 14'd0) begin
+          end else if (ss_left[pick_port] == 14'd0) begin
             phase_next = NEXT;
           end else begin
             phase_next = MOVE;
@@ -242,25 +335,44 @@ module frame_loader
         end
       end else if (phase == LOOK) begin
         if (look_found) begin
-          late_raised_next = 1'b0;
           work_ss_left_next = look_total;
           work_first_next = 1'b1;
           phase_next = (look_total == 14'd0) ? NEXT : MOVE;
-        end else if (!late_raised) begin
-          late = 1'b1;
-          late_raised_next = 1'b1;
+        end else if (work_pad) begin
+          // the pad keeps its place and looks the stream-symbol up again
+          writeback = 1'b1;
+          work_fresh_next = 1'b1;
+          phase_next = IDLE;
+        end else begin
+          // a PB never waits for a map in a lane
+          look_drop = 1'b1;
+          phase_next = DROP;
         end
       end else if (phase == MOVE) begin
         if (work_pad) begin
-          produce = 1'b1;
-          bits_next = '0;
-          size_next = pad_ends ? work_ss_left[6:0] : 7'd64;
-          sym_end_next = pad_ends;
-          close_next = pad_ends;
-          work_ss_left_next = pad_ends ? 14'd0 : work_ss_left - 14'd64;
-          work_first_next = 1'b0;
-          if (pad_ends) begin
-            phase_next = NEXT;
+          // a pad flit goes out only when the packer holds nothing, so the
+          // port's credit flag is exact
+          if (!chunk_valid && packer_idle) begin
+            if (credit_ready[work_port]) begin
+              produce = 1'b1;
+              bits_next = '0;
+              size_next = pad_ends ? work_ss_left[6:0] : 7'd64;
+              sym_end_next = pad_ends;
+              close_next = pad_ends;
+              work_ss_left_next = pad_ends ? 14'd0 : work_ss_left - 14'd64;
+              work_first_next = 1'b0;
+              if (pad_ends) begin
+                phase_next = NEXT;
+              end
+            end else begin
+              // a stream-symbol not yet begun is looked up again on return
+              writeback = 1'b1;
+              if (work_first) begin
+                work_fresh_next = 1'b1;
+                work_ss_left_next = '0;
+              end
+              phase_next = IDLE;
+            end
           end
         end else if (beat_valid) begin
           produce = 1'b1;
@@ -309,10 +421,8 @@ module frame_loader
       work_fresh <= 1'b0;
       work_ss_left <= '0;
       work_first <= 1'b0;
-      late_raised <= 1'b0;
       chunk_valid <= 1'b0;
       event_frame_truncated <= 1'b0;
-      event_frame_late <= 1'b0;
     end else begin
       phase <= phase_next;
       if (phase == IDLE && !stall) begin
@@ -326,12 +436,10 @@ module frame_loader
       work_fresh <= work_fresh_next;
       work_ss_left <= work_ss_left_next;
       work_first <= work_first_next;
-      late_raised <= late_raised_next;
       if (!stall) begin
         chunk_valid <= produce;
       end
       event_frame_truncated <= truncated;
-      event_frame_late <= late;
     end
   end
 
@@ -347,10 +455,57 @@ module frame_loader
     end
   end
 
-  // descriptor queue
+  // waits for a map and dropped frames
+  assign tick = &prescaler;
+
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      finish_here[port] = finish && work_port == 3'(port);
+      busy_port[port] = work_here[port] || (phase == IDLE && !stall && pick_go && pick_port == 3'(port));
+      wait_drop[port] = waiting[port] && !busy_port[port]
+                      && (wait_changes[port] == 2'd2 || (wait_ticks[port] == 8'hFF && tick));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prescaler <= '0;
+      ivl_last <= '0;
+      waiting <= '0;
+      pad_ready <= '0;
+      wait_changes <= '0;
+      wait_ticks <= '0;
+      event_frame_late <= 1'b0;
+      event_frame_dropped <= '0;
+    end else begin
+      prescaler <= prescaler + 16'd1;
+      ivl_last <= ivl_current;
+      waiting <= waiting_next;
+      pad_ready <= pad_ready_next;
+      event_frame_late <= |(waiting_next & ~waiting);
+      for (int port = 0; port < PORTS; port++) begin
+        event_frame_dropped[port] <= wait_drop[port] || (look_drop && work_port == 3'(port));
+        if (!waiting[port]) begin
+          wait_changes[port] <= '0;
+          wait_ticks[port] <= '0;
+        end else begin
+          if (ivl_change[port] && wait_changes[port] != 2'd2) begin
+            wait_changes[port] <= wait_changes[port] + 2'd1;
+          end
+          if (tick && wait_ticks[port] != 8'hFF) begin
+            wait_ticks[port] <= wait_ticks[port] + 8'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // descriptor queue
+  always_comb begin
+    for (int step_index = 0; step_index < 63; step_index++) begin
+      desc_step_kept[step_index] = desc_interval_step[step_index + 1] && 7'(step_index + 1) < desc_sym_count;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      finish_here[port] = (finish && work_port == 3'(port)) || (wait_drop[port] && pbs_left[port] == 8'd0);
       take_queued[port] = finish_here[port] && queued[port];
       desc_current[port] = desc_valid && desc_port == 3'(port)
                          && (!active[port] || (finish_here[port] && !queued[port]));
@@ -381,6 +536,8 @@ module frame_loader
         end else if (writeback && work_port == 3'(port)) begin
           dropping[port] <= phase == DROP;
           pbs_left[port] <= work_pbs_left_next;
+        end else if (wait_drop[port]) begin
+          dropping[port] <= 1'b1;
         end
       end
     end
@@ -396,6 +553,7 @@ module frame_loader
         fresh[port] <= 1'b1;
         ss_left[port] <= '0;
         step[port] <= queued_step[port];
+        rate[port] <= queued_rate[port];
       end else if (desc_current[port]) begin
         syms_after[port] <= 6'(desc_sym_count - 7'd1);
         interval[port] <= desc_start_interval;
@@ -403,7 +561,8 @@ module frame_loader
         stream[port] <= 1'b0;
         fresh[port] <= 1'b1;
         ss_left[port] <= '0;
-        step[port] <= desc_interval_step;
+        step[port] <= desc_step_kept;
+        rate[port] <= desc_rate;
       end else if (writeback && work_port == 3'(port)) begin
         syms_after[port] <= work_syms_after_next;
         interval[port] <= work_interval_next;
@@ -419,7 +578,47 @@ module frame_loader
         queued_syms_after[port] <= 6'(desc_sym_count - 7'd1);
         queued_interval[port] <= desc_start_interval;
         queued_interval_count[port] <= desc_interval_count;
-        queued_step[port] <= desc_interval_step;
+        queued_step[port] <= desc_step_kept;
+        queued_rate[port] <= desc_rate;
+      end
+    end
+  end
+
+  // dispatch gate: a port opens for the PBs of its current frame only, with
+  // the credits of a whole PB reserved and the maps ahead loaded
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      reserve[port] = dispatch_valid && dispatch_port == 3'(port) && !dropping[port];
+      release_pb[port] = pb_done && work_port == 3'(port) && reserved_pbs[port] != 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      undispatched <= '0;
+      reserved <= '0;
+      reserved_pbs <= '0;
+      dispatch_open <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (take_queued[port]) begin
+          undispatched[port] <= queued_pb_count[port];
+        end else if (desc_current[port]) begin
+          undispatched[port] <= desc_pb_count;
+        end else if (dispatch_valid && dispatch_port == 3'(port) && undispatched[port] != 8'd0) begin
+          undispatched[port] <= undispatched[port] - 8'd1;
+        end
+
+        if (reserve[port] && !release_pb[port]) begin
+          reserved[port] <= reserved[port] + reservation(rate[port]);
+          reserved_pbs[port] <= reserved_pbs[port] + 4'd1;
+        end else if (!reserve[port] && release_pb[port]) begin
+          reserved[port] <= reserved[port] - reservation(rate[port]);
+          reserved_pbs[port] <= reserved_pbs[port] - 4'd1;
+        end
+
+        dispatch_open[port] <= active[port] && !work_here[port] && undispatched[port] != 8'd0
+                            && (dropping[port] || (credit_enough[port] && maps_ready[port]));
       end
     end
   end

@@ -35,7 +35,8 @@ module register_bridge
   input  logic [3:0]                              event_tm_stream,
   input  logic                                    event_frame_truncated,
   input  logic                                    event_frame_late,
-  input  logic                                    event_req_rejected
+  input  logic                                    event_req_rejected,
+  input  logic [7:0]                              event_frame_dropped
 );
 
   // word addresses
@@ -45,6 +46,7 @@ module register_bridge
   localparam logic [9:0] ADDRESS_SEG_DISCARDS = 10'h003;
   localparam logic [9:0] ADDRESS_TM_MISMATCH = 10'h004;
   localparam logic [9:0] ADDRESS_IVL_CURRENT = 10'h005;
+  localparam logic [9:0] ADDRESS_FRAME_DROPS = 10'h006;
   localparam logic [9:0] ADDRESS_HALF_CYCLE = 10'h008;
   localparam logic [9:0] ADDRESS_INTERVAL_COUNT = 10'h009;
   localparam logic [9:0] ADDRESS_INTERVAL_END = 10'h00A;
@@ -190,7 +192,8 @@ module register_bridge
   logic        write_strobe;
   logic        commit_write;
 
-  logic [7:0]             status;
+  logic [8:0]             status;
+  logic [7:0]             frame_drops;
   logic [15:0]            seg_discards;
   logic [PORT_STREAMS-1:0] tm_mismatch;
 
@@ -204,7 +207,7 @@ module register_bridge
         read_only = 1'b1;
       end
       ADDRESS_STATUS: begin
-        read_value = {24'd0, status};
+        read_value = {23'd0, status};
         read_only = 1'b1;
       end
       ADDRESS_STATUS_CLEAR: begin
@@ -219,6 +222,10 @@ module register_bridge
       end
       ADDRESS_IVL_CURRENT: begin
         read_value = {8'd0, ivl_current};
+        read_only = 1'b1;
+      end
+      ADDRESS_FRAME_DROPS: begin
+        read_value = {24'd0, frame_drops};
         read_only = 1'b1;
       end
       ADDRESS_HALF_CYCLE: begin
@@ -341,12 +348,12 @@ module register_bridge
 
   // status, an event in the cycle of a clear stays set
   logic       status_clear;
-  logic [7:0] status_events;
+  logic [8:0] status_events;
   logic [1:0] discard_events;
   logic [16:0] discard_sum;
 
   assign status_clear = write_strobe & (access_address == ADDRESS_STATUS_CLEAR);
-  assign status_events = {event_req_rejected, event_frame_late, event_frame_truncated, event_tm_mismatch,
+  assign status_events = {|event_frame_dropped, event_req_rejected, event_frame_late, event_frame_truncated, event_tm_mismatch,
                           event_tm_entry, event_tm_length, event_seg_overrun, event_seg_discard};
   assign discard_events = {1'b0, event_seg_discard} + {1'b0, event_seg_overrun};
   assign discard_sum = {1'b0, seg_discards} + {15'd0, discard_events};
@@ -356,9 +363,10 @@ module register_bridge
       status <= '0;
       seg_discards <= '0;
       tm_mismatch <= '0;
+      frame_drops <= '0;
     end else begin
       if (status_clear) begin
-        status <= (status & ~access_wdata[7:0]) | status_events;
+        status <= (status & ~access_wdata[8:0]) | status_events;
       end else begin
         status <= status | status_events;
       end
@@ -370,6 +378,14 @@ module register_bridge
           tm_mismatch[stream] <= 1'b1;
         end else if (status_clear && access_wdata[4]) begin
           tm_mismatch[stream] <= 1'b0;
+        end
+      end
+
+      for (int port = 0; port < PORTS; port++) begin
+        if (event_frame_dropped[port]) begin
+          frame_drops[port] <= 1'b1;
+        end else if (status_clear && access_wdata[8]) begin
+          frame_drops[port] <= 1'b0;
         end
       end
     end

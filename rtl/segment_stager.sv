@@ -22,6 +22,7 @@ module segment_stager
   output logic                 lane_wr_last,
   output logic [1:0]           lane_wr_rate,
   input  logic [LANES-1:0]     lane_slot_free,
+  input  logic [PORTS-1:0]     dispatch_open,
 
   output logic                 dispatch_valid,
   output logic [LANE_BITS-1:0] dispatch_lane,
@@ -244,7 +245,7 @@ module segment_stager
     end else begin
       lane_free <= lane_slot_free;
       for (int p = 0; p < PORTS; p++) begin
-        eligible[p] <= queue_valid[2 * p] & (slot_done[2 * p] | slot_done[2 * p + 1]);
+        eligible[p] <= queue_valid[2 * p] & (slot_done[2 * p] | slot_done[2 * p + 1]) & dispatch_open[p];
       end
     end
   end
