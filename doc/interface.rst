@@ -112,7 +112,7 @@ Ports
    * - ``map_count``
      - out
      - 7
-     - valid bits in the flit, 1 to 64
+     - valid bits in the flit, 1 to 64, or 0 in the empty flit that closes a dropped frame
    * - ``map_credit``
      - in
      - 8
@@ -120,7 +120,7 @@ Ports
    * - ``map_init``
      - out
      - 1
-     - high while the core is in reset
+     - high while the core is in reset; ``map_credit`` pulses taken before the edge at which it falls are not counted
    * - ``ivl_index``
      - in
      - 24
@@ -226,7 +226,7 @@ All registers reset to 0 on a core reset.
    * - 0x008
      - ``STATUS_CLEAR``
      - WO
-     - a 1 clears the ``STATUS`` bit (bit 4 also clears ``TM_MISMATCH``, bit 8 also clears ``FRAME_DROPS``)
+     - a 1 clears the ``STATUS`` bit (bit 4 also clears ``TM_MISMATCH``)
    * - 0x00C
      - ``SEG_DISCARDS``
      - RO
@@ -241,8 +241,8 @@ All registers reset to 0 on a core reset.
      - [23:0] current interval index of each port
    * - 0x018
      - ``FRAME_DROPS``
-     - RO
-     - [7:0] ports that have dropped a frame (sticky)
+     - RW1C
+     - [7:0] ports that have dropped a frame (sticky); a 1 written clears the bit
    * - 0x020
      - ``HALF_CYCLE``
      - RW
@@ -299,9 +299,11 @@ Where requests meet
    * - pads ready on several ports, and a waiting PB
      - the pads first, lowest port first, then the PB
    * - order of flits across ports
-     - the order in which the loader takes PBs and pads; within a port, blocks and symbols leave in order, and a port's frames one after the other
+     - not specified; within a port, blocks and symbols leave in order, and a port's frames one after the other
    * - a frame dropped for a missing map
-     - ``frame_dropped`` and the port's ``FRAME_DROPS`` bit; the frame's remaining PBs are discarded, and the port's next frame follows it
+     - ``frame_dropped`` and the port's ``FRAME_DROPS`` bit; the frame's remaining PBs are discarded, one empty flit closes it on the link, and the port's next frame follows it
+   * - a frame drop and a write of 1 to its ``FRAME_DROPS`` bit in one cycle
+     - the bit stays set
    * - request for a port with two unfinished frames
      - rejected with ``QUEUE_FULL``
    * - an event and ``STATUS_CLEAR`` of its bit in one cycle

@@ -315,8 +315,9 @@ when its last PB has been dropped.
 
 When the loader is free it takes, in this order: the pad of a current frame
 whose PBs are all loaded (or that has none), whose port has a credit and
-whose next stream-symbol has its map, lowest port first; else the next PB in
-dispatch order. A PB, once taken, is loaded to its end without a pause. A pad
+whose next stream-symbol has its map, or the closing flit of a dropped frame
+whose port has a credit, lowest port first; else the next PB in dispatch
+order. A PB, once taken, is loaded to its end without a pause. A pad
 pauses when its port has no credit or its next stream-symbol has no map; the
 loader then keeps the pad's place and does other work.
 
@@ -329,19 +330,31 @@ Opening a port
 ~~~~~~~~~~~~~~
 
 The loader opens port p to dispatch while p's current frame has PBs not yet
-dispatched and either the frame is being dropped, or both of these hold:
+dispatched, p is not the port whose PB or pad the loader is working on, and
+one of these holds:
 
+* the frame is being dropped, or its symbols are full, so that its remaining
+  PBs will be discarded or truncated;
 * p's credit count is at least the credits reserved for p plus the
-  reservation R of the frame's rate;
-* both streams of p have a valid map for the interval at which the frame's
-  loading stands and, if the frame's remaining symbols enter another
-  interval, for the next interval.
+  reservation R of the frame's rate, and the PB reaches only stream-symbols
+  whose maps are loaded.
+
+The reach is worked out from the place where the frame's loading stands,
+which moves at the end of each PB. The bits of the port's PBs in the lanes
+and of the new PB (C each) must fit in the bits left in the frame's current
+interval, whose maps must be loaded unless no stream-symbol of it is left,
+or else, with the maps of the next interval loaded, in the bits left in both
+intervals. A frame that ends within those intervals needs no more. The bits
+left are the slot totals of the stream-symbols that the frame has left in
+each interval. The loader works the reach out for one port a cycle, so a
+port's opening follows a change of its state by up to eleven cycles.
 
 The loader reserves R credits for each PB of p at its dispatch and releases
 them when it has taken the PB's last beat. A PB of C coded bits meets at most
 the 128 stream-symbols of a 64-symbol frame, so it sends at most
 ceil(C / 64) + 127 flits, and R adds two flits that the previous frame of the
-port may still have in the link's last stage when the port opens:
+port may still have in the link's last stage when the port opens. PBs of a
+frame whose symbols are full reserve nothing.
 
 .. list-table::
    :header-rows: 1
@@ -366,30 +379,37 @@ always belong to its current frame and always have their credits.
 Late maps and dropped frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame waits for a map when the second condition above fails while it has
-PBs to dispatch, or when its pad reaches a stream-symbol without a map. The
-event ``frame_late`` is raised when the wait begins, once for each wait.
-Nothing shared is held while a frame waits: its PBs stay in its port's stager
-slots and the loader does other work. The wait ends when the maps are loaded.
-The frame is dropped instead when its port's interval index changes for the
-second time during the wait, or after 255 to 256 periods of 65,536 cycles
-(16,711,680 to 16,777,216 cycles) of waiting, so that no frame waits for
-ever for a map that does not come.
+A frame waits for a map when its next PB needs a map of the frame's current
+interval, or of the next interval where that is the port's current or next
+interval, and the map is not loaded, or when its pad reaches a stream-symbol
+without a map. The event ``frame_late`` is raised when such a wait begins,
+once for each wait. A PB that would reach an interval beyond the port's next
+one waits in the same way, but that wait is not late: it ends when the
+port's index has moved on and the map is loaded. Nothing shared is held while
+a frame waits. Its PBs stay in its port's stager slots and the loader does
+other work. The wait ends when the maps are loaded. A late frame is dropped
+instead when its port's interval index changes for the second time during the
+wait, or after 255 to 256 periods of 65,536 cycles (16,711,680 to 16,777,216
+cycles) of waiting, so that no frame waits for ever for a map that does not
+come.
 
-A map released by an interval change after a PB's dispatch, or a PB that
-runs past the next interval where an interval holds fewer bits than the
-port's PBs in the lanes, can leave a PB in the loader at a stream-symbol
-without a map. The loader does not wait there: the frame is dropped at once.
+A map released by an interval change after a PB's dispatch can leave a PB in
+the loader at a stream-symbol without a map. The loader does not wait there:
+the frame is dropped at once. With two intervals, a frame that runs from the
+next interval into the following half cycle reaches the current interval
+again. Its map counts for those symbols, and if the index changes while such
+a PB is in a lane, the frame is dropped (Design review, row 46).
 
-A dropped frame sends no more flits. Its last flit on the link was the last
-of a complete stream-symbol; its later symbols and its pad are not sent. Its
-port's PBs still in the lanes, and the PBs of the frame still to come, are
-dispatched without the conditions above, taken in dispatch order and
-discarded, so the MAC sends the frame's segments as for any other frame. The
-frame is finished when its last PB has been discarded, or at once if it has no
-PB in a lane or to come. The event ``frame_dropped`` is raised once for the
-frame, and ``FRAME_DROPS`` records its port. The port's later frames are
-loaded normally.
+A dropped frame sends no more bits. Its port's PBs still in the lanes, and
+the PBs of the frame still to come, are dispatched without the conditions
+above, taken in dispatch order and discarded, so the MAC sends the frame's
+segments as for any other frame. The frame then ends with one empty flit on
+the link: a count of 0, no bits, ``map_sym_start`` low, ``map_sym_end``
+high and ``map_stream`` 0, sent against a credit of the port, which closes a
+stream-symbol left open and marks the end of the dropped frame. The frame is
+finished when that flit has been sent. The event ``frame_dropped`` is raised
+once for the frame, and ``FRAME_DROPS`` records its port. The port's later
+frames are loaded normally.
 
 The bound on what a waiting port holds is therefore: nothing while it waits
 for a credit or for a map before a PB is dispatched, and, for a dropped frame,
@@ -399,16 +419,21 @@ Credits
 ~~~~~~~
 
 The loader keeps one credit count per port, 0 after a core reset. Each
-``map_credit[p]`` pulse adds one, and each flit of port p spends one. A flit is
-sent only against a credit. Because a PB is dispatched only against a
-reservation of R credits, the loader never waits in a PB for a credit, and a
-port without credits holds no other port. The mapper must have room for at
-least R flits of each port at the rates the port uses (259 covers them all),
-or the port's PBs are never dispatched. It should have room for one full
-symbol of the port (320 flits at 10 bits on every carrier) plus R, so that a
-port can dispatch its next PB while the mapper still holds a symbol. A port
-whose mapper stops returning credits stops before its next PB when fewer than
-R credits are free, and in its pad when it has no credit left.
+``map_credit[p]`` pulse adds one, and each flit of port p spends one. Pulses taken
+before the edge at which ``map_init`` falls are not counted, so the mapper
+returns its depth only after it has seen ``map_init`` low. A flit is sent only against a
+credit. Because a PB is dispatched only against a reservation of R credits,
+the loader never waits in a PB for a credit, and a port without credits
+holds no other port. The mapper must return a flit's credit once the flit
+has left its buffer, without waiting for later flits of the same symbol, and
+must have room for at least R flits of each port at the rates the port uses
+(259 covers them all), or the port's PBs are never dispatched. It should have
+room for one full symbol of the port plus R, so that a port can dispatch its
+next PB while the mapper still holds a symbol. A full symbol at 10 bits on
+every carrier is 320 flits, and up to 326 where PB and pad boundaries cut
+flits short. A port whose mapper stops returning credits stops before its
+next PB when fewer than R credits are free, and in its pad when it has no
+credit left.
 
 Register bridge
 ---------------

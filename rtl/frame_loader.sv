@@ -58,6 +58,7 @@ module frame_loader
   localparam logic [2:0] LOOK = 3'd2;
   localparam logic [2:0] MOVE = 3'd3;
   localparam logic [2:0] DROP = 3'd4;
+  localparam logic [2:0] CLOSE = 3'd5;
 
   // A PB meets at most the 128 stream-symbols of a 64-symbol frame, so it
   // sends at most ceil(C / 64) + 127 flits. Two more cover flits of the
@@ -70,9 +71,18 @@ module frame_loader
     endcase
   endfunction
 
+  function automatic logic [13:0] coded_bits(logic [1:0] rate);
+    case (rate)
+      RATE_16_21: return 14'(CODED_BITS_16_21);
+      RATE_16_18: return 14'(CODED_BITS_16_18);
+      default:    return 14'(CODED_BITS_1_2);
+    endcase
+  endfunction
+
   // current frame of each port
   logic [PORTS-1:0]             active;
   logic [PORTS-1:0]             dropping;
+  logic [PORTS-1:0]             lost;
   logic [PORTS-1:0][7:0]        pbs_left;
   logic [PORTS-1:0][5:0]        syms_after;
   logic [PORTS-1:0][2:0]        interval;
@@ -108,11 +118,12 @@ module frame_loader
   logic [PORTS-1:0]             release_pb;
   logic [PORTS-1:0]             credit_enough;
 
-  // maps ahead of each port
+  // reach of each port's next PB
   logic [PORTS-1:0][2:0]        interval_after;
-  logic [PORTS-1:0]             maps_here;
-  logic [PORTS-1:0]             maps_after;
-  logic [PORTS-1:0]             maps_ready;
+  logic [PORTS-1:0]             reach_ok;
+  logic [PORTS-1:0]             reach_late;
+  logic [PORTS-1:0]             reach_stale;
+  logic [PORTS-1:0]             truncating;
   logic [PORTS-1:0][2:0]        pad_interval;
   logic [PORTS-1:0]             pad_stream;
   logic [PORTS-1:0]             pad_map;
@@ -142,6 +153,7 @@ module frame_loader
   logic                         work_fresh;
   logic [13:0]                  work_ss_left;
   logic                         work_first;
+  logic                         work_lost;
 
   logic [2:0]                   phase_next;
   logic                         work_pad_next;
@@ -152,6 +164,7 @@ module frame_loader
   logic                         work_fresh_next;
   logic [13:0]                  work_ss_left_next;
   logic                         work_first_next;
+  logic                         work_lost_next;
 
   logic                         stall;
   logic                         produce;
@@ -168,6 +181,8 @@ module frame_loader
   // job choice
   logic [PORTS-1:0]             pad_ready;
   logic [PORTS-1:0]             pad_ready_next;
+  logic [PORTS-1:0]             mark_ready;
+  logic [PORTS-1:0]             mark_ready_next;
   logic                         pad_found;
   logic [2:0]                   pad_port;
   logic                         pick_go;
@@ -190,21 +205,10 @@ module frame_loader
 
   assign stall = chunk_valid & ~chunk_accept;
 
-  // maps ahead, from each port's stored place in its frame
+  // the stream-symbol that a pause in the pad waits for
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       interval_after[port] = (interval[port] + 3'd1 == interval_count[port]) ? 3'd0 : interval[port] + 3'd1;
-      maps_here[port] = 1'b1;
-      maps_after[port] = 1'b1;
-      for (int s = 0; s < STREAMS; s++) begin
-        maps_here[port] &= (slot_valid[2 * port + s][0] && slot_tag[2 * port + s][0] == interval[port])
-                         || (slot_valid[2 * port + s][1] && slot_tag[2 * port + s][1] == interval[port]);
-        maps_after[port] &= (slot_valid[2 * port + s][0] && slot_tag[2 * port + s][0] == interval_after[port])
-                          || (slot_valid[2 * port + s][1] && slot_tag[2 * port + s][1] == interval_after[port]);
-      end
-      maps_ready[port] = maps_here[port] && (step[port] == '0 || maps_after[port]);
-
-      // the stream-symbol that a pause in the pad waits for
       pad_interval[port] = (fresh[port] || !stream[port] || !step[port][0]) ? interval[port] : interval_after[port];
       pad_stream[port] = fresh[port] ? stream[port] : !stream[port];
       pad_map[port] = (slot_valid[2 * port + int'(pad_stream[port])][0]
@@ -212,6 +216,7 @@ module frame_loader
                     || (slot_valid[2 * port + int'(pad_stream[port])][1]
                        && slot_tag[2 * port + int'(pad_stream[port])][1] == pad_interval[port]);
       at_end[port] = !fresh[port] && stream[port] && syms_after[port] == 6'd0;
+      truncating[port] = at_end[port] && ss_left[port] == 14'd0 && pbs_left[port] != 8'd0;
     end
   end
 
@@ -223,8 +228,10 @@ module frame_loader
       pad_ready_next[port] = active[port] && !dropping[port] && !work_here[port] && pbs_left[port] == 8'd0
                            && ((ss_left[port] == 14'd0 && at_end[port])
                                || (credit_ready[port] && (ss_left[port] != 14'd0 || pad_map[port])));
+      mark_ready_next[port] = active[port] && lost[port] && !work_here[port] && pbs_left[port] == 8'd0
+                            && credit_ready[port];
       waiting_next[port] = active[port] && !dropping[port] && !work_here[port]
-                         && ((undispatched[port] != 8'd0 && !maps_ready[port])
+                         && ((undispatched[port] != 8'd0 && !truncating[port] && reach_late[port])
                              || (pbs_left[port] == 8'd0 && ss_left[port] == 14'd0 && !at_end[port] && !pad_map[port]));
       ivl_change[port] = ivl_current[3 * port +: 3] != ivl_last[3 * port +: 3];
     end
@@ -234,14 +241,14 @@ module frame_loader
     pad_found = 1'b0;
     pad_port = '0;
     for (int port = PORTS - 1; port >= 0; port--) begin
-      if (pad_ready[port]) begin
+      if (pad_ready[port] || mark_ready[port]) begin
         pad_found = 1'b1;
         pad_port = 3'(port);
       end
     end
   end
 
-  // a ready pad goes first, then the next PB in dispatch order
+  // a ready pad or drop mark goes first, then the next PB in dispatch order
   assign pick_port = pad_found ? pad_port : pb_port;
   assign pick_go = pad_found || (pb_waiting && active[pb_port]);
 
@@ -275,6 +282,7 @@ module frame_loader
     work_fresh_next = work_fresh;
     work_ss_left_next = work_ss_left;
     work_first_next = work_first;
+    work_lost_next = work_lost;
     produce = 1'b0;
     writeback = 1'b0;
     finish = 1'b0;
@@ -300,7 +308,11 @@ module frame_loader
           work_ss_left_next = ss_left[pick_port];
           work_pad_next = pbs_left[pick_port] == 8'd0;
           work_first_next = 1'b0;
-          if (dropping[pick_port]) begin
+          work_lost_next = lost[pick_port];
+          if (lost[pick_port] && pbs_left[pick_port] == 8'd0) begin
+            work_stream_next = 1'b0;
+            phase_next = CLOSE;
+          end else if (dropping[pick_port]) begin
             phase_next = DROP;
           end else if (ss_left[pick_port] == 14'd0) begin
             phase_next = NEXT;
@@ -346,6 +358,7 @@ module frame_loader
         end else begin
           // a PB never waits for a map in a lane
           look_drop = 1'b1;
+          work_lost_next = 1'b1;
           phase_next = DROP;
         end
       end else if (phase == MOVE) begin
@@ -394,16 +407,37 @@ module frame_loader
             phase_next = NEXT;
           end
         end
-      end else begin
+      end else if (phase == DROP) begin
         if (beat_valid) begin
           beat_pop = 1'b1;
           if (beat_last) begin
             pb_done = 1'b1;
             work_pbs_left_next = work_pbs_left - 8'd1;
-            finish = work_pbs_left == 8'd1;
-            writeback = work_pbs_left != 8'd1;
-            phase_next = IDLE;
+            if (work_pbs_left == 8'd1 && work_lost) begin
+              work_stream_next = 1'b0;
+              work_first_next = 1'b0;
+              phase_next = CLOSE;
+            end else begin
+              finish = work_pbs_left == 8'd1;
+              writeback = work_pbs_left != 8'd1;
+              phase_next = IDLE;
+            end
           end
+        end
+      end else begin
+        // a dropped frame ends with an empty flit that closes its stream-symbol
+        if (!chunk_valid && packer_idle) begin
+          if (credit_ready[work_port]) begin
+            produce = 1'b1;
+            bits_next = '0;
+            size_next = '0;
+            sym_end_next = 1'b1;
+            close_next = 1'b1;
+            finish = 1'b1;
+          end else begin
+            writeback = 1'b1;
+          end
+          phase_next = IDLE;
         end
       end
     end
@@ -421,6 +455,7 @@ module frame_loader
       work_fresh <= 1'b0;
       work_ss_left <= '0;
       work_first <= 1'b0;
+      work_lost <= 1'b0;
       chunk_valid <= 1'b0;
       event_frame_truncated <= 1'b0;
     end else begin
@@ -436,6 +471,7 @@ module frame_loader
       work_fresh <= work_fresh_next;
       work_ss_left <= work_ss_left_next;
       work_first <= work_first_next;
+      work_lost <= work_lost_next;
       if (!stall) begin
         chunk_valid <= produce;
       end
@@ -472,6 +508,7 @@ module frame_loader
       ivl_last <= '0;
       waiting <= '0;
       pad_ready <= '0;
+      mark_ready <= '0;
       wait_changes <= '0;
       wait_ticks <= '0;
       event_frame_late <= 1'b0;
@@ -481,6 +518,7 @@ module frame_loader
       ivl_last <= ivl_current;
       waiting <= waiting_next;
       pad_ready <= pad_ready_next;
+      mark_ready <= mark_ready_next;
       event_frame_late <= |(waiting_next & ~waiting);
       for (int port = 0; port < PORTS; port++) begin
         event_frame_dropped[port] <= wait_drop[port] || (look_drop && work_port == 3'(port));
@@ -505,7 +543,7 @@ module frame_loader
       desc_step_kept[step_index] = desc_interval_step[step_index + 1] && 7'(step_index + 1) < desc_sym_count;
     end
     for (int port = 0; port < PORTS; port++) begin
-      finish_here[port] = (finish && work_port == 3'(port)) || (wait_drop[port] && pbs_left[port] == 8'd0);
+      finish_here[port] = finish && work_port == 3'(port);
       take_queued[port] = finish_here[port] && queued[port];
       desc_current[port] = desc_valid && desc_port == 3'(port)
                          && (!active[port] || (finish_here[port] && !queued[port]));
@@ -521,6 +559,7 @@ module frame_loader
       queued <= '0;
       desc_full <= '0;
       dropping <= '0;
+      lost <= '0;
       pbs_left <= '0;
     end else begin
       active <= active_next;
@@ -529,15 +568,19 @@ module frame_loader
       for (int port = 0; port < PORTS; port++) begin
         if (take_queued[port]) begin
           dropping[port] <= 1'b0;
+          lost[port] <= 1'b0;
           pbs_left[port] <= queued_pb_count[port];
         end else if (desc_current[port]) begin
           dropping[port] <= 1'b0;
+          lost[port] <= 1'b0;
           pbs_left[port] <= desc_pb_count;
         end else if (writeback && work_port == 3'(port)) begin
-          dropping[port] <= phase == DROP;
+          dropping[port] <= phase == DROP || phase == CLOSE;
+          lost[port] <= work_lost_next;
           pbs_left[port] <= work_pbs_left_next;
         end else if (wait_drop[port]) begin
           dropping[port] <= 1'b1;
+          lost[port] <= 1'b1;
         end
       end
     end
@@ -584,11 +627,226 @@ module frame_loader
     end
   end
 
+  // Reach of each port's next PB, worked out for one port a cycle in four
+  // stages. A PB may be dispatched when the bits of the port's PBs in the
+  // lanes and its own fit in intervals whose maps are loaded. Waiting for
+  // the map of an interval beyond the port's next one is not late.
+  logic [2:0]                   scan_port;
+  logic [62:0]                  scan_step;
+  logic [62:0]                  scan_rest;
+  logic                         scan_has1;
+  logic                         scan_has2;
+  logic [5:0]                   scan_first;
+  logic [5:0]                   scan_second;
+
+  logic                         s1_valid;
+  logic [2:0]                   s1_port;
+  logic [2:0]                   s1_interval;
+  logic [2:0]                   s1_after;
+  logic [2:0]                   s1_current;
+  logic [2:0]                   s1_count;
+  logic                         s1_stream;
+  logic                         s1_fresh;
+  logic [13:0]                  s1_ss_left;
+  logic [5:0]                   s1_n1;
+  logic [5:0]                   s1_n2;
+  logic                         s1_has1;
+  logic                         s1_has2;
+  logic [1:0]                   s1_rate;
+  logic [3:0]                   s1_inflight;
+
+  logic                         s2_valid;
+  logic [2:0]                   s2_port;
+  logic                         s2_stream;
+  logic                         s2_fresh;
+  logic [13:0]                  s2_ss_left;
+  logic [5:0]                   s2_n1;
+  logic [5:0]                   s2_n2;
+  logic                         s2_has1;
+  logic                         s2_has2;
+  logic [1:0][13:0]             s2_here_total;
+  logic [1:0][13:0]             s2_after_total;
+  logic                         s2_here_loaded;
+  logic                         s2_after_loaded;
+  logic                         s2_after_due;
+  logic [1:0]                   s2_rate;
+  logic [3:0]                   s2_inflight;
+
+  logic                         s3_valid;
+  logic [2:0]                   s3_port;
+  logic                         s3_here_needed;
+  logic                         s3_here_loaded;
+  logic                         s3_after_loaded;
+  logic                         s3_after_due;
+  logic                         s3_has1;
+  logic                         s3_has2;
+  logic [20:0]                  s3_bits_here;
+  logic [21:0]                  s3_bits_both;
+  logic [17:0]                  s3_need;
+
+  logic [1:0][1:0]              s1_here_hit;
+  logic [1:0][1:0]              s1_after_hit;
+  logic [14:0]                  s2_left;
+  logic                         s3_fits_here;
+  logic                         s3_fits_both;
+  logic                         s3_ok;
+  logic                         s3_late;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      reach_stale[port] = work_here[port] || take_queued[port] || desc_current[port]
+                        || (dispatch_valid && dispatch_port == 3'(port));
+    end
+  end
+
+  // symbols left in the current interval and in the next one
+  assign scan_step = step[scan_port];
+  assign scan_rest = scan_step & (scan_step - 63'd1);
+  assign scan_has1 = scan_step != '0;
+  assign scan_has2 = scan_rest != '0;
+
+  always_comb begin
+    scan_first = '0;
+    scan_second = '0;
+    for (int index = 62; index >= 0; index--) begin
+      if (scan_step[index]) begin
+        scan_first = 6'(index);
+      end
+      if (scan_rest[index]) begin
+        scan_second = 6'(index);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_port <= '0;
+      s1_valid <= 1'b0;
+    end else begin
+      scan_port <= scan_port + 3'd1;
+      s1_valid <= !reach_stale[scan_port];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_port <= scan_port;
+    s1_interval <= interval[scan_port];
+    s1_after <= interval_after[scan_port];
+    s1_current <= ivl_current[3 * scan_port +: 3];
+    s1_count <= interval_count[scan_port];
+    s1_stream <= stream[scan_port];
+    s1_fresh <= fresh[scan_port];
+    s1_ss_left <= ss_left[scan_port];
+    s1_n1 <= scan_has1 ? scan_first : syms_after[scan_port];
+    s1_n2 <= !scan_has1 ? 6'd0 : scan_has2 ? scan_second - scan_first : syms_after[scan_port] - scan_first;
+    s1_has1 <= scan_has1;
+    s1_has2 <= scan_has2;
+    s1_rate <= rate[scan_port];
+    s1_inflight <= reserved_pbs[scan_port];
+  end
+
+  // map totals of both intervals
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        s1_here_hit[s][slot] = slot_valid[2 * s1_port + s][slot] && slot_tag[2 * s1_port + s][slot] == s1_interval;
+        s1_after_hit[s][slot] = slot_valid[2 * s1_port + s][slot] && slot_tag[2 * s1_port + s][slot] == s1_after;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid && !reach_stale[s1_port];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_port <= s1_port;
+    s2_stream <= s1_stream;
+    s2_fresh <= s1_fresh;
+    s2_ss_left <= s1_ss_left;
+    s2_n1 <= s1_n1;
+    s2_n2 <= s1_n2;
+    s2_has1 <= s1_has1;
+    s2_has2 <= s1_has2;
+    s2_rate <= s1_rate;
+    s2_inflight <= s1_inflight;
+    s2_here_loaded <= |s1_here_hit[0] && |s1_here_hit[1];
+    s2_after_loaded <= |s1_after_hit[0] && |s1_after_hit[1];
+    s2_after_due <= s1_after == s1_current
+                 || s1_after == ((s1_current + 3'd1 == s1_count) ? 3'd0 : s1_current + 3'd1);
+    for (int s = 0; s < STREAMS; s++) begin
+      s2_here_total[s] <= s1_here_hit[s][0] ? slot_total[2 * s1_port + s][0]
+                        : s1_here_hit[s][1] ? slot_total[2 * s1_port + s][1] : 14'd0;
+      s2_after_total[s] <= s1_after_hit[s][0] ? slot_total[2 * s1_port + s][0]
+                         : s1_after_hit[s][1] ? slot_total[2 * s1_port + s][1] : 14'd0;
+    end
+  end
+
+  // bits to the end of each interval, and the bits the next PB needs
+  always_comb begin
+    s2_left = s2_fresh ? {1'b0, s2_here_total[int'(s2_stream)]} : {1'b0, s2_ss_left};
+    if (!s2_stream) begin
+      s2_left = s2_left + {1'b0, s2_here_total[1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid && !reach_stale[s2_port];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_port <= s2_port;
+    s3_here_needed <= s2_fresh || !s2_stream || s2_ss_left != 14'd0 || s2_n1 != 6'd0 || !s2_has1;
+    s3_here_loaded <= s2_here_loaded;
+    s3_after_loaded <= s2_after_loaded;
+    s3_after_due <= s2_after_due;
+    s3_has1 <= s2_has1;
+    s3_has2 <= s2_has2;
+    s3_bits_here <= 21'(s2_left) + 21'(s2_n1) * 21'({1'b0, s2_here_total[0]} + {1'b0, s2_here_total[1]});
+    s3_bits_both <= 22'(s2_left) + 22'(s2_n1) * 22'({1'b0, s2_here_total[0]} + {1'b0, s2_here_total[1]})
+                  + 22'(s2_n2) * 22'({1'b0, s2_after_total[0]} + {1'b0, s2_after_total[1]});
+    s3_need <= 18'({1'b0, s2_inflight} + 5'd1) * 18'(coded_bits(s2_rate));
+  end
+
+  assign s3_fits_here = {3'd0, s3_need} <= s3_bits_here;
+  assign s3_fits_both = {4'd0, s3_need} <= s3_bits_both;
+  assign s3_ok = (!s3_here_needed || s3_here_loaded)
+               && (!s3_has1 || s3_fits_here || (s3_after_loaded && (!s3_has2 || s3_fits_both)));
+  assign s3_late = (s3_here_needed && !s3_here_loaded)
+                 || (s3_has1 && !s3_fits_here && !s3_after_loaded && s3_after_due);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reach_ok <= '0;
+      reach_late <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (take_queued[port] || desc_current[port]) begin
+          reach_ok[port] <= 1'b0;
+          reach_late[port] <= 1'b0;
+        end else if (reach_stale[port]) begin
+          reach_ok[port] <= 1'b0;
+        end else if (s3_valid && s3_port == 3'(port)) begin
+          reach_ok[port] <= s3_ok;
+          reach_late[port] <= s3_late;
+        end
+      end
+    end
+  end
+
   // dispatch gate: a port opens for the PBs of its current frame only, with
   // the credits of a whole PB reserved and the maps ahead loaded
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      reserve[port] = dispatch_valid && dispatch_port == 3'(port) && !dropping[port];
+      reserve[port] = dispatch_valid && dispatch_port == 3'(port) && !dropping[port] && !truncating[port];
       release_pb[port] = pb_done && work_port == 3'(port) && reserved_pbs[port] != 4'd0;
     end
   end
@@ -618,7 +876,7 @@ module frame_loader
         end
 
         dispatch_open[port] <= active[port] && !work_here[port] && undispatched[port] != 8'd0
-                            && (dropping[port] || (credit_enough[port] && maps_ready[port]));
+                            && (dropping[port] || truncating[port] || (credit_enough[port] && reach_ok[port]));
       end
     end
   end

@@ -226,7 +226,6 @@ module register_bridge
       end
       ADDRESS_FRAME_DROPS: begin
         read_value = {24'd0, frame_drops};
-        read_only = 1'b1;
       end
       ADDRESS_HALF_CYCLE: begin
         read_value = {24'd0, cfg_half_cycle};
@@ -348,11 +347,13 @@ module register_bridge
 
   // status, an event in the cycle of a clear stays set
   logic       status_clear;
+  logic       drops_clear;
   logic [8:0] status_events;
   logic [1:0] discard_events;
   logic [16:0] discard_sum;
 
   assign status_clear = write_strobe & (access_address == ADDRESS_STATUS_CLEAR);
+  assign drops_clear = write_strobe & (access_address == ADDRESS_FRAME_DROPS);
   assign status_events = {|event_frame_dropped, event_req_rejected, event_frame_late, event_frame_truncated, event_tm_mismatch,
                           event_tm_entry, event_tm_length, event_seg_overrun, event_seg_discard};
   assign discard_events = {1'b0, event_seg_discard} + {1'b0, event_seg_overrun};
@@ -384,7 +385,7 @@ module register_bridge
       for (int port = 0; port < PORTS; port++) begin
         if (event_frame_dropped[port]) begin
           frame_drops[port] <= 1'b1;
-        end else if (status_clear && access_wdata[8]) begin
+        end else if (drops_clear && access_wdata[port]) begin
           frame_drops[port] <= 1'b0;
         end
       end
