@@ -347,7 +347,7 @@ or else, with the maps of the next interval loaded, in the bits left in both
 intervals. A frame that ends within those intervals needs no more. The bits
 left are the slot totals of the stream-symbols that the frame has left in
 each interval. The loader works the reach out for one port a cycle, so a
-port's opening follows a change of its state by up to eleven cycles.
+port's opening follows a change of its state by up to twelve cycles.
 
 The loader reserves R credits for each PB of p at its dispatch and releases
 them when it has taken the PB's last beat. A PB of C coded bits meets at most

@@ -627,7 +627,7 @@ module frame_loader
     end
   end
 
-  // Reach of each port's next PB, worked out for one port a cycle in four
+  // Reach of each port's next PB, worked out for one port a cycle in six
   // stages. A PB may be dispatched when the bits of the port's PBs in the
   // lanes and its own fit in intervals whose maps are loaded. Waiting for
   // the map of an interval beyond the port's next one is not late.
@@ -638,6 +638,20 @@ module frame_loader
   logic                         scan_has2;
   logic [5:0]                   scan_first;
   logic [5:0]                   scan_second;
+
+  logic                         s0_valid;
+  logic [2:0]                   s0_port;
+  logic [62:0]                  s0_step;
+  logic [5:0]                   s0_syms_after;
+  logic [2:0]                   s0_interval;
+  logic [2:0]                   s0_after;
+  logic [2:0]                   s0_current;
+  logic [2:0]                   s0_count;
+  logic                         s0_stream;
+  logic                         s0_fresh;
+  logic [13:0]                  s0_ss_left;
+  logic [1:0]                   s0_rate;
+  logic [3:0]                   s0_inflight;
 
   logic                         s1_valid;
   logic [2:0]                   s1_port;
@@ -665,7 +679,8 @@ module frame_loader
   logic                         s2_has1;
   logic                         s2_has2;
   logic [1:0][13:0]             s2_here_total;
-  logic [1:0][13:0]             s2_after_total;
+  logic [14:0]                  s2_here_sum;
+  logic [14:0]                  s2_after_sum;
   logic                         s2_here_loaded;
   logic                         s2_after_loaded;
   logic                         s2_after_due;
@@ -680,12 +695,17 @@ module frame_loader
   logic                         s3_after_due;
   logic                         s3_has1;
   logic                         s3_has2;
+  logic [14:0]                  s3_left;
+  logic [20:0]                  s3_here_product;
+  logic [20:0]                  s3_after_product;
+  logic [17:0]                  s3_need;
   logic [20:0]                  s3_bits_here;
   logic [21:0]                  s3_bits_both;
-  logic [17:0]                  s3_need;
 
   logic [1:0][1:0]              s1_here_hit;
   logic [1:0][1:0]              s1_after_hit;
+  logic [1:0][13:0]             s1_here_total;
+  logic [1:0][13:0]             s1_after_total;
   logic [14:0]                  s2_left;
   logic                         s3_fits_here;
   logic                         s3_fits_both;
@@ -700,7 +720,7 @@ module frame_loader
   end
 
   // symbols left in the current interval and in the next one
-  assign scan_step = step[scan_port];
+  assign scan_step = s0_step;
   assign scan_rest = scan_step & (scan_step - 63'd1);
   assign scan_has1 = scan_step != '0;
   assign scan_has2 = scan_rest != '0;
@@ -721,28 +741,45 @@ module frame_loader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_port <= '0;
+      s0_valid <= 1'b0;
       s1_valid <= 1'b0;
     end else begin
       scan_port <= scan_port + 3'd1;
-      s1_valid <= !reach_stale[scan_port];
+      s0_valid <= !reach_stale[scan_port];
+      s1_valid <= s0_valid && !reach_stale[s0_port];
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_port <= scan_port;
-    s1_interval <= interval[scan_port];
-    s1_after <= interval_after[scan_port];
-    s1_current <= ivl_current[3 * scan_port +: 3];
-    s1_count <= interval_count[scan_port];
-    s1_stream <= stream[scan_port];
-    s1_fresh <= fresh[scan_port];
-    s1_ss_left <= ss_left[scan_port];
-    s1_n1 <= scan_has1 ? scan_first : syms_after[scan_port];
-    s1_n2 <= !scan_has1 ? 6'd0 : scan_has2 ? scan_second - scan_first : syms_after[scan_port] - scan_first;
+    s0_port <= scan_port;
+    s0_step <= step[scan_port];
+    s0_syms_after <= syms_after[scan_port];
+    s0_interval <= interval[scan_port];
+    s0_after <= interval_after[scan_port];
+    s0_current <= ivl_current[3 * scan_port +: 3];
+    s0_count <= interval_count[scan_port];
+    s0_stream <= stream[scan_port];
+    s0_fresh <= fresh[scan_port];
+    s0_ss_left <= ss_left[scan_port];
+    s0_rate <= rate[scan_port];
+    s0_inflight <= reserved_pbs[scan_port];
+  end
+
+  always_ff @(posedge clk) begin
+    s1_port <= s0_port;
+    s1_interval <= s0_interval;
+    s1_after <= s0_after;
+    s1_current <= s0_current;
+    s1_count <= s0_count;
+    s1_stream <= s0_stream;
+    s1_fresh <= s0_fresh;
+    s1_ss_left <= s0_ss_left;
+    s1_n1 <= scan_has1 ? scan_first : s0_syms_after;
+    s1_n2 <= !scan_has1 ? 6'd0 : scan_has2 ? scan_second - scan_first : s0_syms_after - scan_first;
     s1_has1 <= scan_has1;
     s1_has2 <= scan_has2;
-    s1_rate <= rate[scan_port];
-    s1_inflight <= reserved_pbs[scan_port];
+    s1_rate <= s0_rate;
+    s1_inflight <= s0_inflight;
   end
 
   // map totals of both intervals
@@ -752,6 +789,10 @@ module frame_loader
         s1_here_hit[s][slot] = slot_valid[2 * s1_port + s][slot] && slot_tag[2 * s1_port + s][slot] == s1_interval;
         s1_after_hit[s][slot] = slot_valid[2 * s1_port + s][slot] && slot_tag[2 * s1_port + s][slot] == s1_after;
       end
+      s1_here_total[s] = s1_here_hit[s][0] ? slot_total[2 * s1_port + s][0]
+                       : s1_here_hit[s][1] ? slot_total[2 * s1_port + s][1] : 14'd0;
+      s1_after_total[s] = s1_after_hit[s][0] ? slot_total[2 * s1_port + s][0]
+                        : s1_after_hit[s][1] ? slot_total[2 * s1_port + s][1] : 14'd0;
     end
   end
 
@@ -779,11 +820,10 @@ module frame_loader
     s2_after_due <= s1_after == s1_current
                  || s1_after == ((s1_current + 3'd1 == s1_count) ? 3'd0 : s1_current + 3'd1);
     for (int s = 0; s < STREAMS; s++) begin
-      s2_here_total[s] <= s1_here_hit[s][0] ? slot_total[2 * s1_port + s][0]
-                        : s1_here_hit[s][1] ? slot_total[2 * s1_port + s][1] : 14'd0;
-      s2_after_total[s] <= s1_after_hit[s][0] ? slot_total[2 * s1_port + s][0]
-                         : s1_after_hit[s][1] ? slot_total[2 * s1_port + s][1] : 14'd0;
+      s2_here_total[s] <= s1_here_total[s];
     end
+    s2_here_sum <= {1'b0, s1_here_total[0]} + {1'b0, s1_here_total[1]};
+    s2_after_sum <= {1'b0, s1_after_total[0]} + {1'b0, s1_after_total[1]};
   end
 
   // bits to the end of each interval, and the bits the next PB needs
@@ -810,11 +850,14 @@ module frame_loader
     s3_after_due <= s2_after_due;
     s3_has1 <= s2_has1;
     s3_has2 <= s2_has2;
-    s3_bits_here <= 21'(s2_left) + 21'(s2_n1) * 21'({1'b0, s2_here_total[0]} + {1'b0, s2_here_total[1]});
-    s3_bits_both <= 22'(s2_left) + 22'(s2_n1) * 22'({1'b0, s2_here_total[0]} + {1'b0, s2_here_total[1]})
-                  + 22'(s2_n2) * 22'({1'b0, s2_after_total[0]} + {1'b0, s2_after_total[1]});
+    s3_left <= s2_left;
+    s3_here_product <= 21'(s2_n1) * 21'(s2_here_sum);
+    s3_after_product <= 21'(s2_n2) * 21'(s2_after_sum);
     s3_need <= 18'({1'b0, s2_inflight} + 5'd1) * 18'(coded_bits(s2_rate));
   end
+
+  assign s3_bits_here = 21'(s3_left) + s3_here_product;
+  assign s3_bits_both = 22'(s3_bits_here) + 22'(s3_after_product);
 
   assign s3_fits_here = {3'd0, s3_need} <= s3_bits_here;
   assign s3_fits_both = {4'd0, s3_need} <= s3_bits_both;
