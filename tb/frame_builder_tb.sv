@@ -16,6 +16,7 @@ module frame_builder_tb;
   localparam bit [11:0] REG_SEG_DISCARDS = 12'h00c;
   localparam bit [11:0] REG_TM_MISMATCH = 12'h010;
   localparam bit [11:0] REG_IVL_CURRENT = 12'h014;
+  localparam bit [11:0] REG_FRAME_DROPS = 12'h018;
   localparam bit [11:0] REG_HALF_CYCLE = 12'h020;
   localparam bit [11:0] REG_INTERVAL_COUNT = 12'h024;
   localparam bit [11:0] REG_INTERVAL_END = 12'h028;
@@ -33,6 +34,7 @@ module frame_builder_tb;
   localparam int EVENT_FRAME_TRUNCATED = 5;
   localparam int EVENT_FRAME_LATE = 6;
   localparam int EVENT_REQ_REJECTED = 7;
+  localparam int EVENT_FRAME_DROPPED = 8;
 
   // segment and tone-map load kinds
   localparam int GOOD = 0;
@@ -279,7 +281,8 @@ module frame_builder_tb;
   bit ivl_noise = 0;
   bit commit_hold = 0;
 
-  bit [7:0] exp_status = 0;
+  bit [8:0] exp_status = 0;
+  bit [7:0] exp_frame_drops = 0;
   int exp_discards = 0;
   bit [15:0] exp_tm_mismatch = 0;
 
@@ -459,6 +462,7 @@ module frame_builder_tb;
     exp_status = 0;
     exp_discards = 0;
     exp_tm_mismatch = 0;
+    exp_frame_drops = 0;
     port_broken = 0;
     stuck_ports = 0;
   endfunction
@@ -1152,6 +1156,7 @@ module frame_builder_tb;
   localparam int CHECK_STATUS = 2;
   localparam int CHECK_DISCARDS = 3;
   localparam int CHECK_MISMATCH = 4;
+  localparam int CHECK_DROPS = 5;
 
   typedef struct {
     bit write;
@@ -1162,7 +1167,7 @@ module frame_builder_tb;
     bit expect_error;
     bit any_error;
     int commit_port;
-    bit [7:0] clear;
+    bit [8:0] clear;
     string name;
   } apb_item_t;
 
@@ -1200,9 +1205,10 @@ module frame_builder_tb;
     if (apb_error && !item.expect_error)
       return;
     case (item.check)
-      CHECK_STATUS: want = {24'd0, exp_status};
+      CHECK_STATUS: want = {23'd0, exp_status};
       CHECK_DISCARDS: want = exp_discards > 65535 ? 65535 : exp_discards;
       CHECK_MISMATCH: want = {16'd0, exp_tm_mismatch};
+      CHECK_DROPS: want = {24'd0, exp_frame_drops};
       default: ;
     endcase
     if (item.check != CHECK_NONE && apb_data != want)
@@ -1212,6 +1218,8 @@ module frame_builder_tb;
     exp_status &= ~item.clear;
     if (item.clear[EVENT_TM_MISMATCH])
       exp_tm_mismatch = 0;
+    if (item.clear[EVENT_FRAME_DROPPED])
+      exp_frame_drops = 0;
   endfunction
 
   initial begin : apb_master
@@ -1307,10 +1315,13 @@ module frame_builder_tb;
     item = apb_item(0, REG_TM_MISMATCH, 0, {where, ": TM_MISMATCH"});
     item.check = CHECK_MISMATCH;
     apb_queue.push_back(item);
+    item = apb_item(0, REG_FRAME_DROPS, 0, {where, ": FRAME_DROPS"});
+    item.check = CHECK_DROPS;
+    apb_queue.push_back(item);
   endfunction
 
-  function automatic void queue_status_clear(input bit [7:0] bits);
-    apb_item_t item = apb_item(1, REG_STATUS_CLEAR, {24'd0, bits}, "STATUS_CLEAR");
+  function automatic void queue_status_clear(input bit [8:0] bits);
+    apb_item_t item = apb_item(1, REG_STATUS_CLEAR, {23'd0, bits}, "STATUS_CLEAR");
     item.clear = bits;
     apb_queue.push_back(item);
   endfunction
@@ -1320,7 +1331,7 @@ module frame_builder_tb;
     apb_wait();
   endtask
 
-  task automatic clear_status(input bit [7:0] bits);
+  task automatic clear_status(input bit [8:0] bits);
     queue_status_clear(bits);
     apb_wait();
   endtask
@@ -1567,7 +1578,7 @@ module frame_builder_tb;
     reg_write(REG_SEG_DISCARDS, 32'h5, 1);
     reg_write(REG_TM_MISMATCH, 32'h5, 1);
     reg_write(REG_IVL_CURRENT, 32'h5, 1);
-    reg_error(0, 12'h018);
+    reg_error(0, 12'h01c);
     reg_error(1, 12'h018);
     reg_error(0, 12'h074);
     reg_error(0, 12'hffc);
@@ -1662,7 +1673,7 @@ module frame_builder_tb;
     drain_low = 1;
     drain_high = 40;
     for (int p = 0; p < PORTS; p++)
-      mapper_depth[p] = random_between(200, 480);
+      mapper_depth[p] = random_between(259, 480);
     power_up();
     ivl_noise = 1;
 
@@ -2330,7 +2341,7 @@ module frame_builder_tb;
   endtask
 
   task automatic test_reset_credits();
-    mapper_depth = '{120, 40, 600, 256, 90, 513, 700, 64};
+    mapper_depth = '{300, 259, 600, 270, 330, 513, 700, 400};
     power_up();
     full_load_setup(8'h0f);
     for (int p = 0; p < 4; p++)
