@@ -36,6 +36,9 @@ module frame_builder_tb;
   localparam int EVENT_REQ_REJECTED = 7;
   localparam int EVENT_FRAME_DROPPED = 8;
 
+  // credits reserved for a PB at each rate
+  localparam int RESERVE[3] = '{259, 215, 203};
+
   // segment and tone-map load kinds
   localparam int GOOD = 0;
   localparam int SHORT = 1;
@@ -75,7 +78,10 @@ module frame_builder_tb;
 
   typedef struct {
     flit_t flit;
+    bit pb_start;
     bit pb_end;
+    bit pad;
+    int rate;
     bit frame_end;
     bit truncated;
     int frame_id;
@@ -958,6 +964,7 @@ module frame_builder_tb;
     int position = 0;
     int pb_index = 0;
     int boundary;
+    int pb_bits = 0;
 
     for (int k = 0; k < f.rsp.pb_count; k++) begin
       int index = f.first_pb + k;
@@ -977,6 +984,7 @@ module frame_builder_tb;
       foreach (coded[n])
         bits.push_back(coded[n]);
       lengths.push_back(coded.size());
+      pb_bits += coded.size();
     end
 
     load_frame(f.rsp, f.interval_count, f.totals, bits, lengths, flits, truncated);
@@ -992,6 +1000,9 @@ module frame_builder_tb;
       e.flit = flits[n];
       e.frame_id = f.id;
       e.index = n;
+      e.rate = f.rate;
+      e.pad = position >= pb_bits;
+      e.pb_start = !e.pad && (n == 0 || expected[port][$].pb_end);
       position += flits[n].count;
       e.pb_end = position == boundary;
       if (e.pb_end) begin
@@ -1030,6 +1041,7 @@ module frame_builder_tb;
 
   function automatic void receive_flit();
     int p = int'(map_port);
+    int free = credit_returned[p] - flits_received[p];
     expected_flit_t e;
     flit_t f;
 
@@ -1070,6 +1082,11 @@ module frame_builder_tb;
       port_broken[p] = 1;
       return;
     end
+
+    // R leaves room for two flits still in the link's last stage when the port opens
+    if (e.pb_start && free < RESERVE[e.rate] - 2)
+      fail($sformatf("port %0d frame %0d flit %0d: a PB started with %0d credits free, R is %0d",
+                     p, e.frame_id, e.index, free, RESERVE[e.rate]));
     if (e.pb_end)
       pb_times.push_back(cycle);
     if (e.frame_end)
@@ -2282,28 +2299,52 @@ module frame_builder_tb;
     check_status("after the restart");
   endtask
 
-  // the port stops returning credits and must then send exactly the credits it holds
-  task automatic spend_all_credits(input int port, input string where);
+  // a port without credit returns stops before a PB when fewer than R credits are free,
+  // and in its pad when none are
+  function automatic void check_credit_stop(input int port, input string where);
+    int free = credit_returned[port] - flits_received[port];
+    string place = $sformatf("port %0d %s: stopped after %0d flits", port, where, flits_received[port]);
+    if (expected[port].size() > 0) begin
+      expected_flit_t e = expected[port][0];
+      if (e.pad && free != 0)
+        fail($sformatf("%s in the pad of frame %0d with %0d credits free", place, e.frame_id, free));
+      else if (!e.pad && !e.pb_start)
+        fail($sformatf("%s inside a PB of frame %0d (flit %0d) with %0d credits free", place, e.frame_id, e.index, free));
+      else if (e.pb_start && free >= RESERVE[e.rate])
+        fail($sformatf("%s before a PB of frame %0d with %0d credits free, R is %0d", place, e.frame_id, free,
+                       RESERVE[e.rate]));
+    end else if (frames[port].size() > 0) begin
+      frame_t f = frames[port][0];
+      if (f.rsp.pb_count == 0 && free != 0)
+        fail($sformatf("%s before the pad of frame %0d with %0d credits free", place, f.id, free));
+      else if (f.rsp.pb_count > 0 && free >= RESERVE[f.rate])
+        fail($sformatf("%s before frame %0d with %0d credits free, R is %0d", place, f.id, free, RESERVE[f.rate]));
+    end
+  endfunction
+
+  // the port is taken as stopped once every credit is spent, or after 10,000 cycles without a flit,
+  // which is longer than a PB takes from dispatch to its first flit
+  task automatic wait_credit_stop(input int port, input string where);
     int sent = flits_received[port];
-    longint last_flit = cycle;
+    longint last_flit_cycle = cycle;
     bit done = 0;
-    mapper_stall[port] = 1;
     while (!done) begin
       step();
       if (flits_received[port] != sent) begin
         sent = flits_received[port];
-        last_flit = cycle;
+        last_flit_cycle = cycle;
       end
-      if (credit_due[port] == 0 && flits_received[port] == credit_returned[port]) begin
-        step(400);
-        done = 1;
-      end else if (cycle - last_flit > 20000) begin
-        fail($sformatf("port %0d %s: stopped after %0d flits with %0d of %0d credits returned (%0d flits waiting)",
-                       port, where, flits_received[port], credit_returned[port], credit_returned[port] + credit_due[port],
-                       expected[port].size()));
-        done = 1;
-      end
+      if (credit_due[port] == 0 && flits_received[port] == credit_returned[port])
+        done = cycle - last_flit_cycle >= 400;
+      else
+        done = cycle - last_flit_cycle >= 10000;
     end
+    check_credit_stop(port, where);
+  endtask
+
+  task automatic spend_all_credits(input int port, input string where);
+    mapper_stall[port] = 1;
+    wait_credit_stop(port, where);
     if (expected[port].size() == 0)
       fail($sformatf("bench: port %0d %s: the frame ran out before the credits", port, where));
     mapper_stall[port] = 0;
@@ -2325,8 +2366,7 @@ module frame_builder_tb;
       mapper_stall[p] = 1;
       send_request(p, pick_start(p), 4, 0, 5);
       spend_all_credits(p, "from idle");
-      if (flits_received[p] - received != mapper_depth[p])
-        fail($sformatf("port %0d: %0d flits against a depth of %0d", p, flits_received[p] - received, mapper_depth[p]));
+      $display("port %0d: %0d flits from idle against a depth of %0d", p, flits_received[p] - received, mapper_depth[p]);
 
       // credits come back while the other port sends, then stop in mid-frame
       send_request(p, pick_start(p), 4, 0, 5);
@@ -2347,15 +2387,11 @@ module frame_builder_tb;
     for (int p = 0; p < 4; p++)
       start_traffic(p, 3, 0, 4, 8, 2, 4);
 
-    // port 0 stops draining until every credit is spent
+    // port 0 stops draining until it stops sending
     while (flits_received[0] == 0)
       step();
     mapper_stall[0] = 1;
-    while (flits_received[0] < credit_returned[0])
-      step();
-    step(500);
-    if (flits_received[0] != credit_returned[0])
-      fail("bench: port 0 still has credits");
+    wait_credit_stop(0, "before the reset");
     for (int p = 0; p < 4; p++)
       stop_traffic(p);
 
@@ -2437,7 +2473,7 @@ module frame_builder_tb;
       void'($urandom(seed));
     case (test_name)
       "power_up": watchdog_us = 200.0;
-      "workload", "tables": watchdog_us = 600.0;
+      "workload", "tables", "reset_credits": watchdog_us = 600.0;
       default: watchdog_us = 400.0;
     endcase
   end
