@@ -38,6 +38,8 @@ module frame_builder_tb;
 
   // credits reserved for a PB at each rate
   localparam int RESERVE[3] = '{259, 215, 203};
+  localparam real PORT_SHARE_MBPS = 387.5;
+  localparam int HOLD_CYCLES = 120000;
 
   // segment and tone-map load kinds
   localparam int GOOD = 0;
@@ -359,6 +361,7 @@ module frame_builder_tb;
   frame_t frames[PORTS][$];
   bit frame_active[PORTS];
   expected_flit_t expected[PORTS][$];
+  expected_flit_t last_flit[PORTS];
   int pb_assigned[PORTS];
   longint completions[PORTS][$];
   int frame_counter = 0;
@@ -366,6 +369,7 @@ module frame_builder_tb;
   bit [7:0] stuck_ports = 0;
   longint last_progress = 0;
   longint pb_times[$];
+  longint port_pb_times[PORTS][$];
 
   // mapper
   int mapper_depth[PORTS];
@@ -1082,15 +1086,40 @@ module frame_builder_tb;
       port_broken[p] = 1;
       return;
     end
+    last_flit[p] = e;
 
     // R leaves room for two flits still in the link's last stage when the port opens
     if (e.pb_start && free < RESERVE[e.rate] - 2)
       fail($sformatf("port %0d frame %0d flit %0d: a PB started with %0d credits free, R is %0d",
                      p, e.frame_id, e.index, free, RESERVE[e.rate]));
-    if (e.pb_end)
+    if (e.pb_end) begin
       pb_times.push_back(cycle);
+      port_pb_times[p].push_back(cycle);
+    end
     if (e.frame_end)
       frame_done(p, e);
+  endfunction
+
+  // a dropped frame sends nothing after its last whole stream-symbol
+  function automatic void drop_frame(input int port, input string where);
+    if (frame_active[port]) begin
+      if (!last_flit[port].flit.sym_end)
+        fail($sformatf("port %0d %s: frame %0d was dropped after flit %0d, inside a stream-symbol",
+                       port, where, last_flit[port].frame_id, last_flit[port].index));
+      expected[port].delete();
+      frame_active[port] = 0;
+    end else if (frames[port].size() > 0) begin
+      void'(frames[port].pop_front());
+    end else begin
+      fail($sformatf("bench: port %0d %s: no frame to drop", port, where));
+      return;
+    end
+    completions[port].push_back(cycle);
+    if (completions[port].size() > 4)
+      void'(completions[port].pop_front());
+    frames_done++;
+    expect_event(EVENT_FRAME_DROPPED);
+    exp_frame_drops[port] = 1;
   endfunction
 
   function automatic void mapper_tick();
@@ -1550,6 +1579,39 @@ module frame_builder_tb;
     auto_left[port] = 0;
   endtask
 
+  // every listed port keeps its share while another port is held; a PB counts when its
+  // last coded bit leaves within the hold, and its bits are taken over the whole hold,
+  // so a port that stops in the hold shows it
+  bit meter_busy = 0;
+
+  task automatic hold_meter(input bit [7:0] ports, input int length, input string name);
+    longint from = cycle;
+    int first[PORTS];
+    real lowest = -1.0;
+    meter_busy = 1;
+    for (int p = 0; p < PORTS; p++)
+      first[p] = port_pb_times[p].size();
+    step(length);
+
+    for (int p = 0; p < PORTS; p++) begin
+      int count = 0;
+      real mbps;
+      if (!ports[p])
+        continue;
+      for (int k = first[p]; k < port_pb_times[p].size(); k++)
+        if (port_pb_times[p][k] < from + length)
+          count++;
+      mbps = real'(count * PB_INFO_BITS) * 1000.0 / (real'(length) * period_ns);
+      $display("%s: port %0d sent %0d PBs in the hold of %0d cycles, %0.1f Mb/s", name, p, count, length, mbps);
+      if (mbps < PORT_SHARE_MBPS)
+        fail($sformatf("%s: port %0d kept %0.1f Mb/s over the hold, below %0.1f", name, p, mbps, PORT_SHARE_MBPS));
+      if (lowest < 0.0 || mbps < lowest)
+        lowest = mbps;
+    end
+    $display("FIGURE %s_mbps %0d", name, int'(lowest));
+    meter_busy = 0;
+  endtask
+
   // runs
 
   task automatic test_power_up();
@@ -1929,6 +1991,116 @@ module frame_builder_tb;
     send_request(1, 0, 2, 1, 1);
     wait_frames();
     check_status("after the tone-map errors");
+    map_hold();
+  endtask
+
+  task automatic wait_slot_free(input int port);
+    int waited = 0;
+    while (!seg_slot_free[port] && waited < 50000) begin
+      step();
+      waited++;
+    end
+    if (!seg_slot_free[port])
+      fail($sformatf("port %0d: the PBs of a dropped frame stayed in the stager", port));
+  endtask
+
+  // port 0 never gets the map of interval 1, while ports 1 to 7 carry the workload
+  task automatic map_hold();
+    port_table_t t;
+    tone_map_t maps[2][4];
+    int first_flit;
+    int prefix_flits = 3 * 2 * 16;  // three symbols of interval 0, 1,000 bits a stream in 16 flits
+
+    // four intervals of ten symbols, the first two with 100 carriers of 10 bits a stream
+    set_interval(0, 3);
+    set_interval(0, 0);
+    t = '{default: 0};
+    t.half_cycle = 40;
+    t.interval_count = 4;
+    for (int j = 0; j < 4; j++) begin
+      t.interval_end[j] = 10 * j + 9;
+      for (int s = 0; s < 2; s++) begin
+        maps[s][j] = make_map(s, j, 10, j < 2 ? 100 : 1024, 0);
+        t.capacity[s][j] = maps[s][j].total;
+      end
+    end
+    set_table(0, t);
+    full_load_setup(8'hfe);
+    for (int s = 0; s < 2; s++) begin
+      send_map(maps[s][0]);
+      send_map(maps[s][2]);
+      plan_map(maps[s][1]);
+    end
+    wait_maps();
+    for (int p = 1; p < PORTS; p++)
+      start_traffic(p, 3, 2, 8, 8, 64, 64);
+    step(10000);
+
+    meter_busy = 1;
+    fork
+      hold_meter(8'hfe, HOLD_CYCLES, "map_hold");
+    join_none
+
+    // a frame of pad only that runs from interval 0 into 1, then two PBs in interval 1
+    first_flit = flits_received[0];
+    send_request(0, 7, 4, 0, 1);
+    send_good(0, 2);
+    send_request(0, 12, 5, 2, 2);
+    wait_requests();
+    step(3000);
+    if (flits_received[0] - first_flit != prefix_flits)
+      fail($sformatf("port 0 sent %0d flits of a frame waiting for interval 1, expected the %0d of interval 0",
+                     flits_received[0] - first_flit, prefix_flits));
+    if (seg_slot_free[0] !== 0)
+      fail("seg_slot_free[0] is high while the next frame's PBs wait");
+    expect_event(EVENT_FRAME_LATE);
+    check_status("pad waiting for interval 1");
+    clear_status(9'h040);
+
+    // one interval change: the frame still waits, with no new event
+    set_interval(0, 1);
+    for (int s = 0; s < 2; s++)
+      send_map(maps[s][3]);
+    wait_maps();
+    check_status("one change into the wait");
+
+    // the second change drops it, and the next frame starts its own wait
+    set_interval(0, 2);
+    step(500);
+    if (flits_received[0] - first_flit != prefix_flits)
+      fail($sformatf("port 0 sent %0d flits of the dropped frame, expected %0d", flits_received[0] - first_flit,
+                     prefix_flits));
+    drop_frame(0, "after two interval changes");
+    expect_event(EVENT_FRAME_LATE);
+    check_status("first frame dropped");
+    if (seg_slot_free[0] !== 0)
+      fail("seg_slot_free[0] is high while the waiting frame's PBs wait");
+    clear_status(9'h140);
+    set_interval(0, 3);
+    check_status("second frame after one change");
+
+    // its PBs are then discarded in dispatch order, and the next frame follows
+    set_interval(0, 0);
+    wait_slot_free(0);
+    step(500);
+    if (flits_received[0] - first_flit != prefix_flits)
+      fail($sformatf("port 0 sent %0d flits of its dropped frames, expected %0d", flits_received[0] - first_flit,
+                     prefix_flits));
+    drop_frame(0, "second frame after two interval changes");
+    for (int s = 0; s < 2; s++)
+      send_map(maps[s][0]);
+    wait_maps();
+    send_good(0, 2);
+    send_request(0, 0, 9, 0, 2);
+    wait_frames(8'h01);
+    check_status("second frame dropped");
+    send_request(0, 5, 1, 1, 0);
+    wait_frames(8'h01);
+    while (meter_busy)
+      step();
+    wait_frames();
+    check_slot_free("after the map hold");
+    check_status("after the map hold");
   endtask
 
   task automatic test_tables();
