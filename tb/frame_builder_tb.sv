@@ -1738,6 +1738,30 @@ module frame_builder_tb;
     $display("FIGURE request_latency_cycles %0d", max_latency);
     check_slot_free("after the workload");
     check_status("after the workload");
+    credit_hold_run();
+  endtask
+
+  // port 5's mapper keeps every credit back in mid-frame while the other seven run
+  task automatic credit_hold_run();
+    int held = 5;
+    longint hold_start;
+    for (int p = 0; p < PORTS; p++)
+      if (p != held)
+        start_traffic(p, 3, 2, 8, 8, 64, 64);
+    start_traffic(held, 2, 0, 8, 8, 64, 64);
+    while (flits_received[held] < 200)
+      step();
+
+    mapper_stall[held] = 1;
+    hold_start = cycle;
+    hold_meter(8'hff & ~(8'h01 << held), HOLD_CYCLES, "credit_hold");
+    check_credit_stop(held, "in the credit hold");
+    mapper_stall[held] = 0;
+    $display("credit_hold: port %0d held for %0d cycles with %0d frames outstanding", held, cycle - hold_start,
+             outstanding(held));
+    wait_frames();
+    check_slot_free("after the credit hold");
+    check_status("after the credit hold");
   endtask
 
   task automatic test_interleaved();
