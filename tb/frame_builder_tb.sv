@@ -386,6 +386,7 @@ module frame_builder_tb;
   bit [7:0] port_broken = 0;
   int flits_total = 0;
   int init_ticks = 0;
+  int credit_start = -1;
 
   // every array starts known, since a gate-level run may fill them at random
   initial begin
@@ -1138,6 +1139,7 @@ module frame_builder_tb;
     // the mapper has flushed and hands out its depth
     if (mapper_in_init) begin
       mapper_in_init = 0;
+      credit_start = rst_high_ticks;
       for (int p = 0; p < PORTS; p++)
         credit_due[p] = mapper_depth[p];
     end
@@ -2390,7 +2392,8 @@ module frame_builder_tb;
     wait_maps();
     if (ready_delay[0] < 0 || ready_delay[1] < 0 || ready_delay[2] < 0)
       fail($sformatf("readies did not rise after reset (cycles %0d %0d %0d)", ready_delay[0], ready_delay[1], ready_delay[2]));
-    $display("readies rose %0d, %0d and %0d cycles after rst_n", ready_delay[0], ready_delay[1], ready_delay[2]);
+    $display("readies rose %0d, %0d and %0d cycles after rst_n, credit pulses began %0d cycles after it",
+             ready_delay[0], ready_delay[1], ready_delay[2], credit_start);
   endtask
 
   task automatic restart_after_reset();
@@ -2577,9 +2580,26 @@ module frame_builder_tb;
   endtask
 
   task automatic test_reset_credits();
+    port_table_t t;
     mapper_depth = '{300, 259, 600, 270, 330, 513, 700, 400};
     power_up();
     full_load_setup(8'h0f);
+
+    // port 4 waits for the map of its next interval, with both PBs in its stager slots
+    t = flat_table(100, 10240, 10240);
+    t.interval_count = 2;
+    t.interval_end[0] = 49;
+    t.interval_end[1] = 99;
+    t.capacity[0][1] = 10240;
+    t.capacity[1][1] = 10240;
+    set_table(4, t);
+    for (int s = 0; s < 2; s++) begin
+      send_map(make_map(8 + s, 0, 10, 1024, 0));
+      plan_map(make_map(8 + s, 1, 10, 1024, 0));
+    end
+    wait_maps();
+    send_good(4, 2);
+    send_request(4, 60, 2, 1, 2);
     for (int p = 0; p < 4; p++)
       start_traffic(p, 3, 0, 4, 8, 2, 4);
 
@@ -2590,6 +2610,12 @@ module frame_builder_tb;
     wait_credit_stop(0, "before the reset");
     for (int p = 0; p < 4; p++)
       stop_traffic(p);
+    if (flits_received[4] != 0)
+      fail($sformatf("port 4 sent %0d flits without the map of its frame's interval", flits_received[4]));
+    if (seg_slot_free[4] !== 0)
+      fail("seg_slot_free[4] is high while its frame waits for a map");
+    expect_event(EVENT_FRAME_LATE);
+    check_status("ports held before the reset");
 
     // the credits come back late, so any count left from before the reset shows at once
     credit_hold[0] = 1;
