@@ -362,6 +362,8 @@ module frame_builder_tb;
   bit frame_active[PORTS];
   expected_flit_t expected[PORTS][$];
   expected_flit_t last_flit[PORTS];
+  int drops_allowed[PORTS];
+  int drops_seen[PORTS];
   int pb_assigned[PORTS];
   longint completions[PORTS][$];
   int frame_counter = 0;
@@ -397,6 +399,8 @@ module frame_builder_tb;
       auto_on[p] = 0;
       auto_left[p] = 0;
       frame_active[p] = 0;
+      drops_allowed[p] = 0;
+      drops_seen[p] = 0;
       pb_assigned[p] = 0;
       good_issued[p] = 0;
       segments_taken[p] = 0;
@@ -444,6 +448,7 @@ module frame_builder_tb;
       frames[p].delete();
       frame_active[p] = 0;
       expected[p].delete();
+      drops_allowed[p] = 0;
       pb_assigned[p] = 0;
       completions[p].delete();
       active[p] = '{default: 0};
@@ -1058,7 +1063,13 @@ module frame_builder_tb;
     flits_received[p]++;
     drain_queue[p].push_back(cycle + random_between(drain_low, drain_high));
 
-    if (map_count == 0 || map_count > 64)
+    if (map_count == 0 && drops_allowed[p] > 0) begin
+      close_dropped(p);
+      return;
+    end
+    if (map_count == 0)
+      fail($sformatf("port %0d: an empty flit with no frame drop due", p));
+    else if (map_count > 64)
       fail($sformatf("port %0d: map_count %0d", p, map_count));
     else if (map_count < 64 && (map_data >> map_count) != 0)
       fail($sformatf("port %0d: bits above map_count %0d are not zero", p, map_count));
@@ -1101,18 +1112,22 @@ module frame_builder_tb;
       frame_done(p, e);
   endfunction
 
-  // a dropped frame sends nothing after its last whole stream-symbol
-  function automatic void drop_frame(input int port, input string where);
+  // an empty flit closes a dropped frame, whose flits so far were a prefix of the expected ones
+  function automatic void close_dropped(input int port);
+    drops_allowed[port]--;
+    drops_seen[port]++;
+    if (map_data != 0 || map_sym_start || !map_sym_end || map_stream)
+      fail($sformatf("port %0d: the flit closing a dropped frame has data %h, start %0b, end %0b, stream %0d",
+                     port, map_data, map_sym_start, map_sym_end, map_stream));
     if (frame_active[port]) begin
-      if (!last_flit[port].flit.sym_end)
-        fail($sformatf("port %0d %s: frame %0d was dropped after flit %0d, inside a stream-symbol",
-                       port, where, last_flit[port].frame_id, last_flit[port].index));
+      $display("port %0d: frame %0d dropped after %0d flits", port, last_flit[port].frame_id, last_flit[port].index + 1);
       expected[port].delete();
       frame_active[port] = 0;
     end else if (frames[port].size() > 0) begin
+      $display("port %0d: frame %0d dropped before its first flit", port, frames[port][0].id);
       void'(frames[port].pop_front());
     end else begin
-      fail($sformatf("bench: port %0d %s: no frame to drop", port, where));
+      fail($sformatf("port %0d: a dropped frame closed with no frame outstanding", port));
       return;
     end
     completions[port].push_back(cycle);
@@ -1266,8 +1281,8 @@ module frame_builder_tb;
     exp_status &= ~item.clear;
     if (item.clear[EVENT_TM_MISMATCH])
       exp_tm_mismatch = 0;
-    if (item.clear[EVENT_FRAME_DROPPED])
-      exp_frame_drops = 0;
+    if (item.write && item.address == REG_FRAME_DROPS)
+      exp_frame_drops &= ~item.data[7:0];
   endfunction
 
   initial begin : apb_master
@@ -1381,6 +1396,11 @@ module frame_builder_tb;
 
   task automatic clear_status(input bit [8:0] bits);
     queue_status_clear(bits);
+    apb_wait();
+  endtask
+
+  task automatic clear_drops(input bit [7:0] ports);
+    reg_write(REG_FRAME_DROPS, {24'd0, ports});
     apb_wait();
   endtask
 
@@ -1660,7 +1680,7 @@ module frame_builder_tb;
     reg_write(REG_TM_MISMATCH, 32'h5, 1);
     reg_write(REG_IVL_CURRENT, 32'h5, 1);
     reg_error(0, 12'h01c);
-    reg_error(1, 12'h018);
+    reg_write(REG_FRAME_DROPS, 32'h5a5a_00ff);
     reg_error(0, 12'h074);
     reg_error(0, 12'hffc);
     reg_error(1, 12'h800);
@@ -2020,22 +2040,22 @@ module frame_builder_tb;
     map_hold();
   endtask
 
-  task automatic wait_slot_free(input int port);
+  task automatic wait_dropped(input int port, input int count);
     int waited = 0;
-    while (!seg_slot_free[port] && waited < 50000) begin
+    while (drops_seen[port] < count && waited < 50000) begin
       step();
       waited++;
     end
-    if (!seg_slot_free[port])
-      fail($sformatf("port %0d: the PBs of a dropped frame stayed in the stager", port));
+    if (drops_seen[port] < count)
+      fail($sformatf("port %0d: %0d frames dropped, expected %0d", port, drops_seen[port], count));
   endtask
 
-  // port 0 never gets the map of interval 1, while ports 1 to 7 carry the workload
+  // port 0 never gets stream 1's map of interval 1, while ports 1 to 7 carry the workload
   task automatic map_hold();
     port_table_t t;
     tone_map_t maps[2][4];
     int first_flit;
-    int prefix_flits = 3 * 2 * 16;  // three symbols of interval 0, 1,000 bits a stream in 16 flits
+    int prefix_flits = 7 * 16;  // the stream-symbols up to stream 0 of symbol 10, 1,000 bits in 16 flits
 
     // four intervals of ten symbols, the first two with 100 carriers of 10 bits a stream
     set_interval(0, 3);
@@ -2052,11 +2072,11 @@ module frame_builder_tb;
     end
     set_table(0, t);
     full_load_setup(8'hfe);
-    for (int s = 0; s < 2; s++) begin
-      send_map(maps[s][0]);
-      send_map(maps[s][2]);
-      plan_map(maps[s][1]);
-    end
+    send_map(maps[0][0]);
+    send_map(maps[0][1]);
+    send_map(maps[1][0]);
+    send_map(maps[1][2]);
+    plan_map(maps[1][1]);
     wait_maps();
     for (int p = 1; p < PORTS; p++)
       start_traffic(p, 3, 2, 8, 8, 64, 64);
@@ -2067,7 +2087,8 @@ module frame_builder_tb;
       hold_meter(8'hfe, HOLD_CYCLES, "map_hold");
     join_none
 
-    // a frame of pad only that runs from interval 0 into 1, then two PBs in interval 1
+    // a frame of pad only that runs from interval 0 into 1 and stops before stream 1 there,
+    // then two PBs in interval 1
     first_flit = flits_received[0];
     send_request(0, 7, 4, 0, 1);
     send_good(0, 2);
@@ -2075,7 +2096,7 @@ module frame_builder_tb;
     wait_requests();
     step(3000);
     if (flits_received[0] - first_flit != prefix_flits)
-      fail($sformatf("port 0 sent %0d flits of a frame waiting for interval 1, expected the %0d of interval 0",
+      fail($sformatf("port 0 sent %0d flits of a frame waiting for interval 1, expected %0d",
                      flits_received[0] - first_flit, prefix_flits));
     if (seg_slot_free[0] !== 0)
       fail("seg_slot_free[0] is high while the next frame's PBs wait");
@@ -2085,41 +2106,46 @@ module frame_builder_tb;
 
     // one interval change: the frame still waits, with no new event
     set_interval(0, 1);
-    for (int s = 0; s < 2; s++)
-      send_map(maps[s][3]);
+    send_map(maps[0][2]);
+    send_map(maps[1][3]);
     wait_maps();
     check_status("one change into the wait");
 
     // the second change drops it, and the next frame starts its own wait
+    drops_allowed[0] = 1;
     set_interval(0, 2);
     step(500);
-    if (flits_received[0] - first_flit != prefix_flits)
-      fail($sformatf("port 0 sent %0d flits of the dropped frame, expected %0d", flits_received[0] - first_flit,
-                     prefix_flits));
-    drop_frame(0, "after two interval changes");
+    if (drops_seen[0] != 1)
+      fail("port 0: the frame waiting for interval 1 was not dropped at the second interval change");
+    if (flits_received[0] - first_flit != prefix_flits + 1)
+      fail($sformatf("port 0 sent %0d flits of the dropped frame, expected %0d and the closing flit",
+                     flits_received[0] - first_flit, prefix_flits));
     expect_event(EVENT_FRAME_LATE);
     check_status("first frame dropped");
     if (seg_slot_free[0] !== 0)
       fail("seg_slot_free[0] is high while the waiting frame's PBs wait");
     clear_status(9'h140);
+    clear_drops(8'h01);
+    send_map(maps[0][3]);
+    wait_maps();
     set_interval(0, 3);
     check_status("second frame after one change");
 
-    // its PBs are then discarded in dispatch order, and the next frame follows
+    // its PBs are discarded in dispatch order before its closing flit
+    drops_allowed[0] = 1;
     set_interval(0, 0);
-    wait_slot_free(0);
-    step(500);
-    if (flits_received[0] - first_flit != prefix_flits)
-      fail($sformatf("port 0 sent %0d flits of its dropped frames, expected %0d", flits_received[0] - first_flit,
-                     prefix_flits));
-    drop_frame(0, "second frame after two interval changes");
+    wait_dropped(0, 2);
+    if (flits_received[0] - first_flit != prefix_flits + 2)
+      fail($sformatf("port 0 sent %0d flits of its dropped frames, expected %0d and two closing flits",
+                     flits_received[0] - first_flit, prefix_flits));
+    check_status("second frame dropped");
+
+    // later frames are whole
     for (int s = 0; s < 2; s++)
       send_map(maps[s][0]);
     wait_maps();
     send_good(0, 2);
     send_request(0, 0, 9, 0, 2);
-    wait_frames(8'h01);
-    check_status("second frame dropped");
     send_request(0, 5, 1, 1, 0);
     wait_frames(8'h01);
     while (meter_busy)
