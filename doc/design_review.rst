@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, in three
 independent passes: ordinary operation; limits, errors and mode changes; and
 the budgets. Each pass worked concrete cases through the plan and recomputed
 its figures. A second reading of the plan found five more cases (rows 16 to
-20), layout closure five more (rows 21 to 25), the hand-off views and the whole-GDS rule run two more (rows 26 and 27), the fourth drop attempt and the release rebuild five more (rows 28 to 32), the fifth drop attempt three more (rows 33 to 35), its first sign-off one more (row 36), and a later reading of the hold margins one more (row 37), and the limits' SRAM count two more (rows 38 and 39). Each finding, its fix and the test or run that
+20), layout closure five more (rows 21 to 25), the hand-off views and the whole-GDS rule run two more (rows 26 and 27), the fourth drop attempt and the release rebuild five more (rows 28 to 32), the fifth drop attempt three more (rows 33 to 35), its first sign-off one more (row 36), and a later reading of the hold margins one more (row 37), the limits' SRAM count two more (rows 38 and 39), and a review of the change that closes rows 16 and 17 nine more (rows 40 to 48). Each finding, its fix and the test or run that
 covers it are listed below. Test names are runs of the top-level testbench
 (``tb/README.rst``) unless stated otherwise.
 
@@ -216,3 +216,48 @@ Findings
      - minor
      - Open, as a limit on the count, not changed in the design: gating idle lanes is part of the specification's clock gating. In the sustained workload, on which sign-off's power and drop checks count, the lanes' clocks run on 98.2% and 98.7% of cycles (from the SRAMs' internal power against the stager's ungated SRAMs), and the four SRAMs are counted at 2.79 and 2.83 mW (256x64) and 3.10 mW (256x128), each above its estimate. A workload with idler lanes would be counted below the estimates.
      - sign-off's power table at TT on close-6's layout (``runs/close-7.rst``)
+   * - 40
+     - A PB that runs through a short or empty interval can reach the interval after the next, whose map cannot be loaded while the port's two slots hold the current and next maps. Checking only the maps of the frame's current and next interval then drops frames that are on time (rate 16/18, interval 1 of 20 symbols at 0 bits: PB 8 of a 10-PB frame meets symbol 110 of interval 2 without a map).
+     - serious
+     - A PB opens only when its reach, the bits of the port's PBs in the lanes and its own, fits in the bits left in intervals whose maps are loaded, worked out from the slot totals and the frame's interval steps for one port a cycle. A PB that would pass the next interval waits in the stager.
+     - run ``test=tables`` (interval walk, frames across intervals); review row 16
+   * - 41
+     - Requiring the next interval's map whenever the frame enters that interval holds a frame that starts in the next interval and runs into the one after it until its first symbol is on air, and raises ``frame_late`` in every frame that spans three intervals.
+     - serious
+     - The reach rule of row 40 asks for the next interval's maps only when the PB's reach passes the current interval. A wait for an interval beyond the port's next one is not late.
+     - run ``test=tables``
+   * - 42
+     - A dropped frame stops early and nothing on the link marks it, so a mapper that counts a frame's stream-symbols shifts every later frame of the port, and a frame dropped in mid stream-symbol leaves that stream-symbol open.
+     - serious
+     - A dropped frame ends with one empty flit (count 0, ``map_sym_end``, stream 0) against a credit of its port, which closes any open stream-symbol and marks the frame's end. No port is added.
+     - run ``test=tone_maps`` (map withheld, dropped frames)
+   * - 43
+     - The mapper's credit timing was not specified. A mapper that frees a whole symbol's flits at once deadlocks a port whose depth lies between R and a symbol plus R, and a full symbol can take up to 326 flits, not 320.
+     - serious
+     - The interface requires the mapper to return a flit's credit once the flit has left its buffer. The largest symbol is given as 326 flits.
+     - specification, Credits (a requirement on the mapper, not checked in the block)
+   * - 44
+     - Credit pulses during a core reset are lost, and a port whose mapper depth is close to R then never opens again, without an event.
+     - serious
+     - The interface states that pulses taken before the edge at which ``map_init`` falls are not counted, so the mapper returns its depth only after it has seen ``map_init`` low, as the testbench's mapper does.
+     - run ``test=reset_credits``
+   * - 45
+     - A truncated frame's remaining PBs send nothing but still waited for R credits and a map, and once their interval had passed the frame was reported as dropped although every symbol was sent.
+     - minor
+     - A frame whose symbols are full opens without conditions and its PBs reserve nothing, as for a dropped frame.
+     - run ``test=tables`` (truncated frame)
+   * - 46
+     - With two intervals, a PB that wraps into the next half cycle counts the current interval's map, which the next index change releases, so a frame that is on time can be dropped.
+     - minor
+     - None. The interval's map is the right one for those symbols, and excluding it would hold such frames until the air leaves the current interval. The specification states the case.
+     - open
+   * - 47
+     - ``FRAME_DROPS`` cleared through ``STATUS_CLEAR`` bit 8 loses drops between a read and the clear, and one bit a port cannot say how many frames were dropped.
+     - minor
+     - ``FRAME_DROPS`` is write-1-to-clear by bit, and a drop in the clearing cycle keeps its bit. No count or frame tag is kept; the closing flit marks the dropped frame's place on the link.
+     - run ``test=power_up`` (register reset and access); run ``test=tone_maps``
+   * - 48
+     - The order of flits across ports was stated as the order in which the loader takes work, which depends on cycle-level credit and map timing and cannot be checked.
+     - minor
+     - The order across ports is not specified. The order within a port is.
+     - every run (each port's flits against the model)
