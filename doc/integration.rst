@@ -592,6 +592,46 @@ the inputs within 3.5 ps. In run close-2, before these corrections, 21 port grou
 SS and 19 at FF were outside 5 ps, up to 131 ps on output hold and 307 ps on
 recovery.
 
+Changes after release 1.4
+-------------------------
+
+The main branch changes the bit loader so that a port that waits for a tone
+map or for mapper credits holds no other port. These changes are not in
+release 1.4, whose views and abstract are the ones committed, and they are
+not yet laid out or signed off. No pin, field width or timing budget changes.
+What the chip sees at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - After the change
+   * - mapper depth
+     - should hold a symbol plus a PB (452 flits)
+     - must hold at least 259 flits of each port (a whole PB's reservation at rate 1/2), and should hold the largest symbol (326 flits) plus 259; a port with less never dispatches a PB
+   * - credit returns
+     - one pulse a flit
+     - one pulse a flit, returned once the flit has left the mapper's buffer; pulses taken before the edge at which ``map_init`` falls are not counted
+   * - order of flits across ports
+     - dispatch order, a waiting port holds all others
+     - not specified; within a port, blocks, symbols and frames leave in order
+   * - a port whose map is late
+     - every port stops until the map arrives
+     - the port waits alone; ``frame_late`` when the wait begins; after two interval changes of the port (or about 16.7 million cycles) the frame is dropped
+   * - a dropped frame on ``map_*``
+     - not possible
+     - its flits stop and one empty flit follows (``map_count`` 0, ``map_sym_end`` high, ``map_stream`` 0) against a credit of the port; the MAC must treat the frame as lost
+   * - ``STATUS``
+     - bits [7:0]
+     - bit 8 ``frame_dropped`` added
+   * - ``FRAME_DROPS`` (0x018)
+     - unlisted address, ``PSLVERR``
+     - RW1C, one bit a port that has dropped a frame
+   * - a port without credits
+     - holds the other ports for up to a symbol
+     - stops before its next PB when fewer than 259, 215 or 203 credits (by rate) are free, or in its pad when none is left, and holds nothing
+
 Status
 ------
 
@@ -621,8 +661,9 @@ Open items:
   only OpenSTA has read them.
 * Two surviving mutants cannot be observed at any port (the lanes' clock-gate
   enable and the order of the halves of a tone-map word, which is only summed).
-* A bit loader that waits for a missing tone map, or for one port's credits,
-  holds the other ports (Design review, Findings, rows 16 and 17).
+* In release 1.4, a bit loader that waits for a missing tone map, or for
+  one port's credits, holds the other ports (Design review, Findings, rows 16
+  and 17). The main branch changes this (Changes after release 1.4).
 
 A chip sign-off that requires each hardened block's passing result can take
 release 1.4's.
