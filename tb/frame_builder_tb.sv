@@ -389,6 +389,7 @@ module frame_builder_tb;
   int flits_total = 0;
   int init_ticks = 0;
   int credit_start = -1;
+  int pad_due = -1;
 
   // every array starts known, since a gate-level run may fill them at random
   initial begin
@@ -1047,6 +1048,7 @@ module frame_builder_tb;
       drain_queue[p].delete();
       map_credit[p] = 0;
     end
+    pad_due = -1;
   endfunction
 
   function automatic void receive_flit();
@@ -1062,6 +1064,12 @@ module frame_builder_tb;
                      credit_returned[p]));
     flits_received[p]++;
     drain_queue[p].push_back(cycle + random_between(drain_low, drain_high));
+
+    // nothing comes between a frame's last PB and its pad while the pad has credits
+    if (pad_due >= 0 && p != pad_due)
+      fail($sformatf("port %0d: a flit of port %0d came between the last PB of frame %0d and its pad",
+                     pad_due, p, last_flit[pad_due].frame_id));
+    pad_due = -1;
 
     if (map_count == 0 && drops_allowed[p] > 0) begin
       close_dropped(p);
@@ -1108,6 +1116,12 @@ module frame_builder_tb;
       pb_times.push_back(cycle);
       port_pb_times[p].push_back(cycle);
     end
+
+    // The pad pauses only for a credit here, since it stays in the stream-symbol. Four
+    // credits cover pulses that the block has not counted yet.
+    if (e.pb_end && !f.sym_end && expected[p].size() > 0 && expected[p][0].pad && free - 1 >= 4)
+      pad_due = p;
+
     if (e.frame_end)
       frame_done(p, e);
   endfunction
