@@ -2315,8 +2315,41 @@ module frame_builder_tb;
         send_map(maps[ps][(next + 1) % 6]);
       wait_maps();
     end
+    queued_interval_kept();
     check_slot_free("after the interval walk");
     check_status("after the interval walk");
+  endtask
+
+  // Port 7's second frame starts in interval 1, and port 0's descriptor in interval 0
+  // follows it while port 7's first frame still runs. The first frame carries a PB, so
+  // it lasts longer than the two requests behind it.
+  task automatic queued_interval_kept();
+    request_t r;
+    int start = -1;
+    int best = 0;
+
+    r.port = 7;
+    r.rate = 2;
+    r.demand = 2;
+    r.tag = 0;
+    for (int s = 0; s < active[7].half_cycle; s++)
+      if (symbol_interval(active[7], s) == 0) begin
+        r.start_symbol = s;
+        r.symbol_count = loaded_span(7, s);
+        if (frame_request(active[7], r, ivl_now[7], 0).pb_count > best) begin
+          best = frame_request(active[7], r, ivl_now[7], 0).pb_count;
+          start = s;
+        end
+      end
+    if (start < 0) begin
+      fail("bench: no frame of port 7 in interval 0 holds a PB");
+      return;
+    end
+
+    send_request(7, start, loaded_span(7, start), 2, 2);
+    send_request(7, symbol_in(7, 1), 1, 2, 0);
+    send_request(0, symbol_in(0, 0), 1, 0, 0);
+    wait_frames();
   endtask
 
   task automatic test_requests();
