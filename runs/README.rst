@@ -207,6 +207,15 @@ column.
      - 0
      - 0 in 88 of 437 windows; whole GDS: none of a judged rule, no M1.S.4-5
      - core 40,769, cells 8,522 um2
+   * - ``close-8a.rst``
+     - ``848c5ca``
+     - first layout of the change after release 1.4 (one clone, not a release); whole sign-off FAIL, 21 passed, on the clone's old testbench, feed points of release 1.4 and one port path at SS; close-8b of ``a7e1890`` to global routing with setup met
+     - -0.025 (SS)
+     - 0
+     - +0.017 (FF)
+     - 0
+     - 0 in 88 of 437 windows
+     - core 40,769, cells 9,658 um2
 
 Releases
 --------
