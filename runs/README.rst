@@ -214,7 +214,7 @@ column.
      - 0
      - +0.017 (FF)
      - 0
-     - 0 in 88 of 437 windows
+     - sign-off ``drc`` passed (258 rules)
      - core 40,769, cells 9,658 um2
 
 Releases
