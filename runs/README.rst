@@ -209,7 +209,7 @@ column.
      - core 40,769, cells 8,522 um2
    * - ``close-8a.rst``
      - ``848c5ca``
-     - first layout of the change after release 1.4 (one clone, not a release); whole sign-off FAIL, 21 passed, on the clone's old testbench, feed points of release 1.4 and one port path at SS; close-8b of ``a7e1890`` to global routing with setup met
+     - first layout of the change after release 1.4 (one clone, not a release); whole sign-off FAIL, 21 passed, on the clone's old testbench, feed points of release 1.4 and one port path at SS; close-8b of ``a7e1890`` to detailed routing with setup met (+0.026 ns at SS in the flow)
      - -0.025 (SS)
      - 0
      - +0.017 (FF)

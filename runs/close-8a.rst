@@ -11,8 +11,8 @@ unchanged. This run is a trial of the layout, not a release: it was built
 from ``848c5ca`` in one clone at 8 threads from an empty build folder, beside
 other work on the machine, so its stage times are not comparable with
 close-7's. A second trial (close-8b) of the RTL on the main branch
-(``a7e1890``, with two more pipeline stages in the reach unit) reached global
-routing in the same session.
+(``a7e1890``, with two more pipeline stages in the reach unit) was built the
+same way to detailed routing; its global-route picture is ``close-8b.png``.
 
 Size
 ----
@@ -76,8 +76,8 @@ Timing in the flow
    * - detailed route
      - +0.001 ns
      - +0.011 ns
-     - not run
-     - not run
+     - +0.026 ns
+     - +0.005 ns
    * - ECO stage
      - +0.002 ns
      - +0.018 ns
@@ -145,7 +145,8 @@ The failures and what they mean:
 What was not done
 -----------------
 
-* close-8b was not carried past global routing in this session, and neither
+* close-8b stopped after detailed routing (its route DRC report is not
+  empty and was not read, and no ECO stage or sign-off was run), and neither
   trial was built twice or released. Release 1.4 stays the signed-off block.
 * The growth of the frame loader was not reduced. The per-port gate and the
   reach unit cost about 9,000 gates; a smaller form (one credit comparison and
