@@ -145,8 +145,9 @@ The failures and what they mean:
 What was not done
 -----------------
 
-* close-8b stopped after detailed routing (its route DRC report is not
-  empty and was not read, and no ECO stage or sign-off was run), and neither
+* close-8b stopped after detailed routing with 6 router violations left
+  (close-8a had none; the first is an M3 spacing at the keep-out's corner,
+  95.90, 24.00), and no ECO stage or sign-off was run on it, and neither
   trial was built twice or released. Release 1.4 stays the signed-off block.
 * The growth of the frame loader was not reduced. The per-port gate and the
   reach unit cost about 9,000 gates; a smaller form (one credit comparison and
