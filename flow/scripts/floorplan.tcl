@@ -3,7 +3,7 @@ source $::env(SCRIPTS_DIR)/common.tcl
 
 set block [ord::get_db_block]
 
-# size from the netlist
+# netlist area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -14,37 +14,23 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
   }
 }
-set utilization 0.47
-set aspect 1.2
 
 # The core stands four rows (1.08 um) inside the die. That is room for the pin
 # wires to reach their tracks ahead of the row ends, and it keeps the first M7
 # VDD strap, centred at 2.16 um, wholly over the core.
 set margin 1.08
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core needed %.1f um2" $cell_area $macro_area $needed]
 
-# The die height steps by 1.35 um and the width by 1.62 um, so the outline is
-# exactly 1.2:1 and both core sides stay whole numbers of sites and rows.
-set height_step 1.35
-set best_error 1.0
-for {set steps 60} {$steps < 400} {incr steps} {
-  set die_height [expr {$steps * $height_step}]
-  set die_width [expr {$aspect * $die_height}]
-  set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
-  set error [expr {abs(($cell_area + $macro_area) / $core_area - $utilization)}]
-  if {$error < $best_error} {
-    set best_error $error
-    set best_steps $steps
-  }
-}
-set die_height [expr {$best_steps * $height_step}]
-set die_width [expr {$aspect * $die_height}]
+# The outline was fixed at the RTL freeze, from 47% starting utilization of the
+# first synthesis. A later netlist fills more of the same core, and must never
+# move the outline, the macros, the pins or the grid.
+set die_width 223.56
+set die_height 186.30
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$die_width - $margin}]
 set core_y1 [expr {$die_height - $margin}]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, starting utilization %.2f%%" \
   $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
