@@ -500,7 +500,9 @@ Floorplan
 ---------
 
 The outline is 1.2:1, and the core is sized so that the cells and SRAMs of the
-first synthesis fill 47% of it.
+first synthesis fill 47% of it. The outline is fixed from then on: the netlist
+of the change after release 1.4 (7,519 um2 of cells) fills 49.4% of the same
+core.
 
 .. list-table::
    :header-rows: 1

@@ -6,8 +6,12 @@ a port that waits for a tone map or for mapper credits hold no other port. It
 adds, in the bit loader, a dispatch gate for each port, credit reservations,
 pausing pads, the waits for maps with their bounds, the closing flit of a
 dropped frame, and a shared unit that works out the reach of each port's next
-PB. The outline, floorplan, macro places, pins, power grid and flow are
-unchanged. This run is a trial of the layout, not a release: it was built
+PB. The flow is unchanged, but its floorplan then sized the core for 47% of
+the synthesized area, so the larger netlist grew the die to 230.04 x 191.70
+um in close-8a and 228.42 x 190.35 um in close-8b, against the outline of
+223.56 x 186.30 um fixed at the RTL freeze (``goals`` failed on it), and
+moved the macros, pins and grid with it. The floorplan has since been fixed to
+the frozen outline (run close-8). This run is a trial of the layout, not a release: it was built
 from ``848c5ca`` in one clone at 8 threads from an empty build folder, beside
 other work on the machine, so its stage times are not comparable with
 close-7's. A second trial (close-8b) of the RTL on the main branch
@@ -138,8 +142,10 @@ The failures and what they mean:
   power-sources``) before the drop can be judged.
 * ``slack`` failed on one port path at SS, 24.8 ps short, which the flow's
   own reading after the ECO stage (+2 ps) did not show.
-* ``rebuilt``, ``goals`` and ``record`` compare with release 1.4's committed
-  views and record, as they must for a layout that is not released.
+* ``goals`` failed on the die area (44,099 um2 against the frozen 41,649),
+  the floorplan's fault described above.
+* ``rebuilt`` and ``record`` compare with release 1.4's committed views and
+  record, as they must for a layout that is not released.
 
 
 What was not done
