@@ -415,50 +415,64 @@ proc mean_of {values} {
 }
 
 set port_regs [port_registers]
-lassign [port_latencies $port_regs] deviations net_arrivals
 set port_moved 0
 set emptied {}
-foreach inst [lsort -command compare_inst_names $port_regs] {
-  set name [$inst getName]
-  if {![dict exists $deviations $name]} {
-    continue
+
+# Registers moved off a leaf leave the rest of it lightly loaded and earlier,
+# so a second pass takes those that the first pass pushed past the threshold,
+# and looks half as far again for a leaf.
+foreach pass {1 2} {
+  set reach $port_reach
+  if {$pass > 1} {
+    estimate_parasitics -placement
+    set reach [expr {$port_reach * 3 / 2}]
   }
-  set now [dict get $deviations $name slow]
-  if {abs($now) <= $port_move_ps} {
-    continue
-  }
-  set iterm [$inst findITerm CLK]
-  set current [$iterm getNet]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best "NULL"
-  set best_deviation 0
-  foreach net [leaf_nets [tree_root $current]] {
-    if {$net eq $current || [drives_buffer $net] || ![dict exists $net_arrivals [$net getName]]} {
+  lassign [port_latencies $port_regs] deviations net_arrivals
+  foreach inst [lsort -command compare_inst_names $port_regs] {
+    set name [$inst getName]
+    if {![dict exists $deviations $name]} {
       continue
     }
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || [llength [$net getITerms]] > $port_leaf_limit} {
+    set now [dict get $deviations $name slow]
+    if {abs($now) <= $port_move_ps} {
       continue
     }
-    lassign [$driver getAvgXY] found x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) > $port_reach} {
+    set iterm [$inst findITerm CLK]
+    set current [$iterm getNet]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best "NULL"
+    set best_deviation 0
+    foreach net [leaf_nets [tree_root $current]] {
+      if {$net eq $current || [drives_buffer $net] || ![dict exists $net_arrivals [$net getName]]} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || [llength [$net getITerms]] > $port_leaf_limit} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+        continue
+      }
+      set deviation [mean_of [dict get $net_arrivals [$net getName]]]
+      if {$best eq "NULL" || abs($deviation) < abs($best_deviation)} {
+        set best $net
+        set best_deviation $deviation
+      }
+    }
+    if {$best eq "NULL" || abs($best_deviation) > abs($now) - $port_gain_ps} {
+      puts [format "cts: port register %s (%+.1f ps) not moved in pass %d, best leaf %s" \
+        $name $now $pass [expr {$best eq "NULL" ? "none" : [format "%+.1f ps" $best_deviation]}]]
       continue
     }
-    set deviation [mean_of [dict get $net_arrivals [$net getName]]]
-    if {$best eq "NULL" || abs($deviation) < abs($best_deviation)} {
-      set best $net
-      set best_deviation $deviation
-    }
+    $iterm disconnect
+    $iterm connect $best
+    lappend emptied $current
+    puts [format "cts: port register %s moved from %s (%+.1f ps) to %s (%+.1f ps)" $name [$current getName] $now [$best getName] $best_deviation]
+    incr port_moved
   }
-  if {$best eq "NULL" || abs($best_deviation) > abs($now) - $port_gain_ps} {
-    continue
-  }
-  $iterm disconnect
-  $iterm connect $best
-  lappend emptied $current
-  puts [format "cts: port register %s moved from %s (%+.1f ps) to %s (%+.1f ps)"     $name [$current getName] $now [$best getName] $best_deviation]
-  incr port_moved
 }
+
 set port_buffers_removed 0
 foreach net [lsort -unique $emptied] {
   if {[llength [$net getITerms]] == 1} {
