@@ -452,7 +452,7 @@ The block has two timed modes.
      - 10 ns
      - 10 ns
 
-The 9,052 scan flops form 16 chains, stitched by location after placement.
+The 9,813 scan flops form 16 chains, stitched by location after placement.
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +463,7 @@ The 9,052 scan flops form 16 chains, stitched by location after placement.
      - Pins
    * - 0 to 14
      - ``clk``
-     - 599 or 600
+     - 650 or 651
      - ``scan_in[14:0]``, ``scan_out[14:0]``
    * - 15
      - ``pclk``
@@ -471,8 +471,8 @@ The 9,052 scan flops form 16 chains, stitched by location after placement.
      - ``scan_in[15]``, ``scan_out[15]``
 
 Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1. A
-full load or unload of the longest chain takes 600 shift cycles, which is
-6 us. ``scan_en`` opens the clock gates in shift. The first two flops of each
+full load or unload of the longest chain takes 651 shift cycles, which is
+6.51 us. ``scan_en`` opens the clock gates in shift. The first two flops of each
 reset synchronizer are not scanned. The scan flops have an inverted output, so
 the polarity of each chain depends on its length and on the inverters in its
 path, and it is traced from the netlist. The shift simulation holds ``rst_n``

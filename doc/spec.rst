@@ -664,8 +664,9 @@ cells.
 Scan
 ----
 
-The 9,052 scan flops form 16 chains stitched by location after global
-placement: chains 0 to 14 on ``clk`` with 599 or 600 flops each, and chain 15
-on ``pclk`` with the 62 flops of that domain. A chain is about 600 shift cycles
-long, which is 6 us at the 10 ns shift period. The first two flops of each reset
+The 9,813 scan flops form 16 chains stitched by location after global
+placement: chains 0 to 14 on ``clk`` with 650 or 651 flops each, and chain 15
+on ``pclk`` with the 62 flops of that domain (release 1.4 had 9,052, with 599
+or 600 a chain). A chain is about 650 shift cycles long, which is 6.5 us at
+the 10 ns shift period. The first two flops of each reset
 synchronizer are not scanned, and no chain ends on a synchronizer's first flop.
