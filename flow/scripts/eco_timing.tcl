@@ -53,6 +53,8 @@ proc fast_hold_through {inst} {
 }
 
 # hold buffers on the setup misses
+# remove_buffers refuses a buffer that a port drives, so the loads move to
+# the buffer's input net by hand.
 set removed {}
 set affected {}
 set kept [dict create]
@@ -65,7 +67,8 @@ for {set round 0} {$round < 40} {incr round} {
         continue
       }
       set inst [$block findInst $name]
-      if {$inst ne "NULL" && [string match HB* [[$inst getMaster] getName]]} {
+      if {$inst ne "NULL" && [string match HB* [[$inst getMaster] getName]]
+          && [llength [[[$inst findITerm Y] getNet] getBTerms]] == 0} {
         set candidate $inst
         set endpoint [get_full_name [get_property $end endpoint]]
         set setup [get_property $end slack]
@@ -96,8 +99,16 @@ for {set round 0} {$round < 40} {incr round} {
   puts $summary [format "%s removed: on %s (setup %.1f ps), fast hold %.1f ps with it, %.1f ps of delay" \
     $name $endpoint $setup $slack $delay]
   lappend removed $name
-  lappend affected [[[$candidate findITerm A] getNet] getName] [[[$candidate findITerm Y] getNet] getName]
-  remove_buffers $name
+  set input [[$candidate findITerm A] getNet]
+  set output [[$candidate findITerm Y] getNet]
+  lappend affected [$input getName]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $candidate} {
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $candidate
+  odb::dbNet_destroy $output
 }
 dict for {name reason} $kept {
   puts $summary "$name kept: $reason"
