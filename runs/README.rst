@@ -216,6 +216,15 @@ column.
      - 0
      - sign-off ``drc`` passed (258 rules)
      - core 40,769, cells 9,658 um2
+   * - ``close-8.rst``
+     - ``5a5edc2``
+     - the change in the frozen outline (die fixed by ``4e2e070``), two clones side by side through the ECO stage; the ECO's extraction misses setup on ``tm_valid`` to ``beat_count[1]``; the ECO timing stage (branch ``eco-timing``) stopped with DRT-1231; no sign-off
+     - -0.020 (flow, ECO extraction)
+     - 0
+     - +0.014 (fast, flow)
+     - 0
+     - 0 router violations; sign-off not run
+     - core 40,769, cells 9,711 um2 (own count)
 
 Releases
 --------
