@@ -124,6 +124,218 @@ proc trunk_delay_cells {port} {
   return $found
 }
 
+# Every signal wire goes and the router routes the whole block again from
+# the guides, as the routing stage did. Rerouting only the touched nets left
+# the router stopping with DRT-1231 on scan-enable pins of untouched nets
+# that their old wires reached (two rounds), and then stuck at 448
+# violations, shorts of the new nets against old wires on M2 and M3, from
+# its third iteration to its twentieth (run close-2). The separate ECO timing
+# stage tried in run close-8 stopped the same way after rerouting one net.
+# From no wires, with the grid's V1 obstructions as in the routing stage,
+# every pin has an access point and the routing stage ended clean.
+proc route_block_again {summary drc_report} {
+  set block [ord::get_db_block]
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts $summary "signal wires removed for the reroute: $cleared"
+  # As in the routing stage, the router stops after 20 rounds instead of 64.
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 20 \
+    -drc_report_iter_step 10 -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+  }
+  global_connect
+
+  set markers 0
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set markers [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+  }
+  puts $summary "detailed route violations $markers"
+  return $markers
+}
+
+# Unchanged cells stay where they are, so only new and resized cells move.
+proc placement_snapshot {} {
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] $x $y]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  return $placed
+}
+
+# Legalizes, unlocks, and adds to touched the nets whose pins are new,
+# resized or moved.
+proc legalize_and_touched {placed touched} {
+  set block [ord::get_db_block]
+  # The resizer keeps a resized cell's status, so a cell locked above that
+  # it resized is freed here, or legalization leaves it overlapping.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $placed $name]
+        && [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  global_connect
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] $x $y]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return $touched
+}
+
+# The layout's own extraction, written beside the database and read back for
+# both corners, so that what follows is timed on the wires just routed. A
+# round's repairs time the nets that they create with no wire, since the
+# parasitics come from a SPEF: in run close-8 the round read +2 ps of slow
+# setup, and its extraction -20.3 ps.
+proc extract_and_read {} {
+  set spef [file rootname $::env(OUTPUT_DB)].spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# fast delay of a buffer on the worst fast path through it, and that path's slack
+proc fast_hold_through {inst} {
+  set output [get_pins [$inst getName]/Y]
+  set input [get_pins [$inst getName]/A]
+  set ends [find_timing_paths -through $output -path_delay min -corner fast -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  set arrival_in ""
+  set arrival_out ""
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_full_name $pin] eq [get_full_name $input]} {
+      set arrival_in [get_property $point arrival]
+    } elseif {[get_full_name $pin] eq [get_full_name $output]} {
+      set arrival_out [get_property $point arrival]
+    }
+  }
+  if {$arrival_in eq "" || $arrival_out eq ""} {
+    return {}
+  }
+  return [list [expr {$arrival_out - $arrival_in}] [get_property $end slack]]
+}
+
+# Hold buffers on slow setup misses come out wherever the fast hold through
+# them keeps the margin without their delay. remove_buffers refuses a buffer
+# that a port drives (RSZ-0097), so the loads move to the buffer's input net
+# by hand. Returns the names removed and the nets that lost a buffer.
+proc remove_hold_buffers_on_misses {summary hold_margin} {
+  set block [ord::get_db_block]
+  set removed {}
+  set affected [dict create]
+  set kept [dict create]
+  for {set step 0} {$step < 40} {incr step} {
+    set candidate ""
+    foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 50 -slack_max 0] {
+      foreach point [get_property $end points] {
+        set pin_name [get_full_name [get_property $point pin]]
+        if {![regexp {^(.+)/Y$} $pin_name -> name] || [dict exists $kept $name]} {
+          continue
+        }
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [string match HB* [[$inst getMaster] getName]]
+            && [llength [[[$inst findITerm Y] getNet] getBTerms]] == 0} {
+          set candidate $inst
+          set endpoint [get_full_name [get_property $end endpoint]]
+          set setup [get_property $end slack]
+          break
+        }
+      }
+      if {$candidate ne ""} {
+        break
+      }
+    }
+    if {$candidate eq ""} {
+      break
+    }
+    set name [$candidate getName]
+    set hold [fast_hold_through $candidate]
+    if {[llength $hold] != 2} {
+      dict set kept $name "no fast path"
+      continue
+    }
+    lassign $hold delay slack
+    if {$slack - $delay < $hold_margin} {
+      dict set kept $name [format "fast hold %.1f ps with it, %.1f ps of delay" $slack $delay]
+      continue
+    }
+    puts $summary [format "%s removed: on %s (setup %.1f ps), fast hold %.1f ps with it, %.1f ps of delay" \
+      $name $endpoint $setup $slack $delay]
+    lappend removed $name
+    set input [[$candidate findITerm A] getNet]
+    set output [[$candidate findITerm Y] getNet]
+    dict set affected [$input getName] $input
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $candidate} {
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $candidate
+    odb::dbNet_destroy $output
+  }
+  dict for {name reason} $kept {
+    puts $summary "$name kept: $reason"
+  }
+  return [list $removed $affected]
+}
+
+proc destroy_wires {nets} {
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+proc timing_lines {summary label} {
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set check [expr {$side eq "max" ? "setup" : "hold"}]
+      puts $summary [format "%s: %s %s WNS %.3f ns TNS %.3f ns" $label $corner $check \
+        [expr {[worst_slack -corner $corner -$side] / 1000.0}] \
+        [expr {[total_negative_slack -corner $corner -$side] / 1000.0}]]
+    }
+  }
+}
+
 set timing [violations]
 # hold below the repair's margin at the fast corner also calls for a round
 set hold_margin 18
@@ -142,15 +354,7 @@ puts $summary "delay cells on the $reset_port trunk: [llength $trunk_cells]"
 
 set round [expr {[llength $timing] || $hold_short || [llength $leaves] || [llength $ports] || [llength $trunk_cells]}]
 if {$round} {
-  # Unchanged cells stay where they are, so only new and resized cells move.
-  set placed {}
-  foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] $x $y]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
+  set placed [placement_snapshot]
   set touched [dict create]
   global_route -start_incremental
 
@@ -262,73 +466,15 @@ if {$round} {
   # block alone, so the margin is 18 ps (35 buffers more on close-5's routed
   # database, setup unchanged).
   repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  check_placement -verbose
-  global_connect
+  set touched [legalize_and_touched $placed $touched]
 
-  # Nets whose pins are new, resized or moved lose their wires and are routed again.
-  foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] $x $y]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  destroy_wires $touched
   puts $summary "instances added [expr {[llength [$block getInsts]] - [dict size $placed]}]"
   puts $summary "nets whose pins changed [dict size $touched]"
 
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-  # Every signal wire goes and the router routes the whole block again from
-  # the guides, as the routing stage did. Rerouting only the touched nets left
-  # the router stopping with DRT-1231 on scan-enable pins of untouched nets
-  # that their old wires reached (two rounds), and then stuck at 448
-  # violations, shorts of the new nets against old wires on M2 and M3, from
-  # its third iteration to its twentieth (run close-2). From no wires, with
-  # the grid's V1 obstructions as in the routing stage, every pin has an
-  # access point and the routing stage ended clean.
-  set cleared 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts $summary "signal wires removed for the reroute: $cleared"
-  # As in the routing stage, the router stops after 20 rounds instead of 64.
-  set drc_report $reports/eco_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 20 \
-    -drc_report_iter_step 10 -verbose 1
-  if {[check_antennas]} {
-    repair_antennas
-    detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
-  }
-  global_connect
-
-  set markers 0
-  if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set markers [regexp -all -line {^violation type} [read $handle]]
-    close $handle
-  }
-  puts $summary "detailed route violations $markers"
+  route_block_again $summary $reports/eco_drc.rpt
 } else {
   puts $summary "nothing to repair"
 }
@@ -338,18 +484,69 @@ if {$round} {
 # same cut (run close-4), so each case is closed by an M1 patch of its own
 # net, and the stage fails if a case has no patch or one is left.
 source $::env(SCRIPTS_DIR)/m1_corners.tcl
-set patches [m1_corner_fill]
-puts $summary "M1 corner cases [llength $patches], each closed by a patch"
-foreach entry $patches {
-  puts $summary "  [lindex $entry 0]: M1 patch [join [lindex $entry 1] { }]"
+proc close_m1_corners {summary} {
+  set patches [m1_corner_fill]
+  puts $summary "M1 corner cases [llength $patches], each closed by a patch"
+  foreach entry $patches {
+    puts $summary "  [lindex $entry 0]: M1 patch [join [lindex $entry 1] { }]"
+  }
 }
+close_m1_corners $summary
 
 # The database is written ahead of extraction, which drops the router's patches.
-# After a round the timing below is read on the new wires.
+# After a round the timing below is read on the round's own extraction.
 write_db $::env(OUTPUT_DB)
 if {$round} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef [file rootname $::env(OUTPUT_DB)].spef
+  extract_and_read
+  timing_lines $summary "first round, on its extraction"
+
+  # second round on the first round's wires
+  # Cells on paths that the first round's extraction shows missing setup are
+  # resized, and hold buffers still on such paths come out where hold keeps
+  # the margin without them. No buffer is added, since it too would be timed
+  # with no wire. The block is then routed again from a new global route with
+  # the routing stage's settings. In a trial on a small block, the resizer
+  # crashed in the router's pin access (signal 11) once a cell had been
+  # removed, with or without an incremental session, so it comes first.
+  if {[worst_slack -corner slow -max] < 0} {
+    set placed [placement_snapshot]
+    # Sizing alone would make a hold buffer a plain buffer, with no look at
+    # the hold that it was put there for, so hold buffers are left to the
+    # removal below, which checks it.
+    set hold_cells {}
+    foreach inst [$block getInsts] {
+      if {[string match HB* [[$inst getMaster] getName]]} {
+        lappend hold_cells [$inst getName]
+      }
+    }
+    if {[llength $hold_cells]} {
+      set_dont_touch [get_cells $hold_cells]
+    }
+    repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    if {[llength $hold_cells]} {
+      unset_dont_touch [get_cells $hold_cells]
+    }
+    lassign [remove_hold_buffers_on_misses $summary $hold_margin] removed touched
+    puts $summary "second round: hold buffers removed [llength $removed]"
+    set touched [legalize_and_touched $placed $touched]
+    puts $summary "second round: nets whose pins changed [dict size $touched]"
+    set cleared 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts $summary "second round: signal wires removed $cleared"
+    set_global_routing_layer_adjustment M2-M7 0.25
+    pin_access
+    global_route -congestion_iterations 50 -congestion_report_file $reports/eco_second_congestion.rpt
+    route_block_again $summary $reports/eco_second_drc.rpt
+    close_m1_corners $summary
+    write_db $::env(OUTPUT_DB)
+    extract_and_read
+    timing_lines $summary "second round, on its extraction"
+  }
 }
 
 # timing after the round
