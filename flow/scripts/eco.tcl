@@ -252,18 +252,19 @@ proc fast_hold_through {inst} {
   return [list [expr {$arrival_out - $arrival_in}] [get_property $end slack]]
 }
 
-# Hold buffers on slow setup misses come out wherever the fast hold through
-# them keeps the margin without their delay. remove_buffers refuses a buffer
-# that a port drives (RSZ-0097), so the loads move to the buffer's input net
-# by hand. Returns the names removed and the nets that lost a buffer.
-proc remove_hold_buffers_on_misses {summary hold_margin} {
+# Hold buffers on paths under the setup target at the slow corner come out
+# wherever the fast hold through them keeps the margin without their delay.
+# remove_buffers refuses a buffer that a port drives (RSZ-0097), so the loads
+# move to the buffer's input net by hand. Returns the names removed and the
+# nets that lost a buffer.
+proc remove_hold_buffers_on_misses {summary hold_margin setup_target} {
   set block [ord::get_db_block]
   set removed {}
   set affected [dict create]
   set kept [dict create]
   for {set step 0} {$step < 40} {incr step} {
     set candidate ""
-    foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 50 -slack_max 0] {
+    foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 50 -slack_max $setup_target] {
       foreach point [get_property $end points] {
         set pin_name [get_full_name [get_property $point pin]]
         if {![regexp {^(.+)/Y$} $pin_name -> name] || [dict exists $kept $name]} {
@@ -339,6 +340,10 @@ proc timing_lines {summary label} {
 set timing [violations]
 # hold below the repair's margin at the fast corner also calls for a round
 set hold_margin 18
+# Sign-off read slow setup 6.6 ps below the flow's figure in release 1.4
+# (+28.4 ps at SS against +35), so the second round below aims 10 ps above
+# zero on the first round's extraction.
+set setup_target 10
 set hold_short [expr {[worst_slack -corner fast -min] < $hold_margin}]
 set leaves [sram_clocks_on_leaves]
 set ports [unbuffered_ports]
@@ -501,14 +506,14 @@ if {$round} {
   timing_lines $summary "first round, on its extraction"
 
   # second round on the first round's wires
-  # Cells on paths that the first round's extraction shows missing setup are
-  # resized, and hold buffers still on such paths come out where hold keeps
-  # the margin without them. No buffer is added, since it too would be timed
+  # Cells on paths that the first round's extraction shows under the setup
+  # target are resized, and hold buffers still on such paths come out where
+  # hold keeps the margin without them. No buffer is added, since it too would be timed
   # with no wire. The block is then routed again from a new global route with
   # the routing stage's settings. In a trial on a small block, the resizer
   # crashed in the router's pin access (signal 11) once a cell had been
   # removed, with or without an incremental session, so it comes first.
-  if {[worst_slack -corner slow -max] < 0} {
+  if {[worst_slack -corner slow -max] < $setup_target} {
     set placed [placement_snapshot]
     # Sizing alone would make a hold buffer a plain buffer, with no look at
     # the hold that it was put there for, so hold buffers are left to the
@@ -522,11 +527,12 @@ if {$round} {
     if {[llength $hold_cells]} {
       set_dont_touch [get_cells $hold_cells]
     }
-    repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_target -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal
     if {[llength $hold_cells]} {
       unset_dont_touch [get_cells $hold_cells]
     }
-    lassign [remove_hold_buffers_on_misses $summary $hold_margin] removed touched
+    lassign [remove_hold_buffers_on_misses $summary $hold_margin $setup_target] removed touched
     puts $summary "second round: hold buffers removed [llength $removed]"
     set touched [legalize_and_touched $placed $touched]
     puts $summary "second round: nets whose pins changed [dict size $touched]"
