@@ -150,4 +150,7 @@ What was not done
   mutants 28 of 30 and 17 of 20, mutant 105 now caught), but the run takes
   156 s instead of 2 s and gate-level simulation of it was not measured, so it
   is not merged. Mutant 27 still survives with it, since the draw's mutant
-  disables port 2's counter and the check waits on port 0.
+  disables port 2's counter and the check waits on port 0. The branch was kept in a build clone on the
+  machine of this run, which was replaced before it was merged or copied, so
+  commit ``3eae98d`` is not in this repository and the check has to be
+  written again.
