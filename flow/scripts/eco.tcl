@@ -252,14 +252,16 @@ proc fast_hold_through {inst} {
   return [list [expr {$arrival_out - $arrival_in}] [get_property $end slack]]
 }
 
-# Hold buffers on paths under the setup target at the slow corner come out
-# wherever the fast hold through them keeps the margin without their delay.
-# remove_buffers refuses a buffer that a port drives (RSZ-0097), so the loads
-# move to the buffer's input net by hand. Returns the names removed and the
-# nets that lost a buffer.
-proc remove_hold_buffers_on_misses {summary hold_margin setup_target} {
+# A hold buffer on a path under the setup target at the slow corner becomes
+# a plain buffer (BUFx2, same pins) wherever the fast hold through it keeps
+# the margin without all of the hold buffer's delay. It is swapped, not
+# removed: in trials on a small routed block, removing a cell and then
+# resizing or closing an incremental global route crashed the router's pin
+# access (signal 11). Returns the names swapped and the nets on their pins.
+proc swap_hold_buffers_on_misses {summary hold_margin setup_target} {
   set block [ord::get_db_block]
-  set removed {}
+  set plain [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set swapped {}
   set affected [dict create]
   set kept [dict create]
   for {set step 0} {$step < 40} {incr step} {
@@ -271,8 +273,7 @@ proc remove_hold_buffers_on_misses {summary hold_margin setup_target} {
           continue
         }
         set inst [$block findInst $name]
-        if {$inst ne "NULL" && [string match HB* [[$inst getMaster] getName]]
-            && [llength [[[$inst findITerm Y] getNet] getBTerms]] == 0} {
+        if {$inst ne "NULL" && [string match HB* [[$inst getMaster] getName]]} {
           set candidate $inst
           set endpoint [get_full_name [get_property $end endpoint]]
           set setup [get_property $end slack]
@@ -297,24 +298,21 @@ proc remove_hold_buffers_on_misses {summary hold_margin setup_target} {
       dict set kept $name [format "fast hold %.1f ps with it, %.1f ps of delay" $slack $delay]
       continue
     }
-    puts $summary [format "%s removed: on %s (setup %.1f ps), fast hold %.1f ps with it, %.1f ps of delay" \
-      $name $endpoint $setup $slack $delay]
-    lappend removed $name
-    set input [[$candidate findITerm A] getNet]
-    set output [[$candidate findITerm Y] getNet]
-    dict set affected [$input getName] $input
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $candidate} {
-        $iterm connect $input
+    puts $summary [format "%s made a %s: on %s (setup %.1f ps), fast hold %.1f ps with it, %.1f ps of delay" \
+      $name [$plain getName] $endpoint $setup $slack $delay]
+    lappend swapped $name
+    $candidate swapMaster $plain
+    foreach iterm [$candidate getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set affected [$net getName] $net
       }
     }
-    odb::dbInst_destroy $candidate
-    odb::dbNet_destroy $output
   }
   dict for {name reason} $kept {
     puts $summary "$name kept: $reason"
   }
-  return [list $removed $affected]
+  return [list $swapped $affected]
 }
 
 proc destroy_wires {nets} {
@@ -507,14 +505,26 @@ if {$round} {
 
   # second round on the first round's wires
   # Cells on paths that the first round's extraction shows under the setup
-  # target are resized, and hold buffers still on such paths come out where
-  # hold keeps the margin without them. No buffer is added, since it too would be timed
-  # with no wire. The block is then routed again from a new global route with
-  # the routing stage's settings. In a trial on a small block, the resizer
-  # crashed in the router's pin access (signal 11) once a cell had been
-  # removed, with or without an incremental session, so it comes first.
-  if {[worst_slack -corner slow -max] < $setup_target} {
+  # target are resized, and hold buffers still on such paths become plain
+  # buffers where hold keeps the margin without them. No buffer is added, since it too would
+  # be timed with no wire. The changed nets get new global routes in an
+  # incremental session, and the block is routed again from the guides, as in
+  # the first round. In run close-9's first build the second round routed the
+  # block globally from scratch instead: one fanout-34 net then took a detour
+  # (77.6 ps of wire delay), and slow setup fell from -20 to -61 ps. In a trial
+  # on a small block, the resizer crashed in the router's pin access (signal
+  # 11) when it ran after a cell had been removed, so sizing comes first and
+  # no cell is removed.
+  # The first round's database and parasitics are kept beside the output, and
+  # they are the stage's result again if the second round ends worse.
+  set first_setup [worst_slack -corner slow -max]
+  set first_hold [worst_slack -corner fast -min]
+  if {$first_setup < $setup_target} {
+    set output_root [file rootname $::env(OUTPUT_DB)]
+    file copy -force $::env(OUTPUT_DB) ${output_root}_first.odb
+    file copy -force ${output_root}.spef ${output_root}_first.spef
     set placed [placement_snapshot]
+    global_route -start_incremental
     # Sizing alone would make a hold buffer a plain buffer, with no look at
     # the hold that it was put there for, so hold buffers are left to the
     # removal below, which checks it.
@@ -532,26 +542,26 @@ if {$round} {
     if {[llength $hold_cells]} {
       unset_dont_touch [get_cells $hold_cells]
     }
-    lassign [remove_hold_buffers_on_misses $summary $hold_margin $setup_target] removed touched
-    puts $summary "second round: hold buffers removed [llength $removed]"
+    lassign [swap_hold_buffers_on_misses $summary $hold_margin $setup_target] swapped touched
+    puts $summary "second round: hold buffers made plain buffers [llength $swapped]"
     set touched [legalize_and_touched $placed $touched]
+    destroy_wires $touched
     puts $summary "second round: nets whose pins changed [dict size $touched]"
-    set cleared 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts $summary "second round: signal wires removed $cleared"
-    set_global_routing_layer_adjustment M2-M7 0.25
-    pin_access
-    global_route -congestion_iterations 50 -congestion_report_file $reports/eco_second_congestion.rpt
+    global_route -end_incremental -congestion_report_file $reports/eco_second_congestion.rpt
     route_block_again $summary $reports/eco_second_drc.rpt
     close_m1_corners $summary
     write_db $::env(OUTPUT_DB)
     extract_and_read
     timing_lines $summary "second round, on its extraction"
+    set second_setup [worst_slack -corner slow -max]
+    set second_hold [worst_slack -corner fast -min]
+    if {$second_setup < $first_setup || ($second_hold < 0 && $first_hold >= 0)} {
+      file copy -force ${output_root}_first.odb $::env(OUTPUT_DB)
+      file copy -force ${output_root}_first.spef ${output_root}.spef
+      puts $summary "second round not kept: the stage's database and parasitics are the first round's; the timing and reports below are the second round's"
+    } else {
+      puts $summary "second round kept"
+    }
   }
 }
 
