@@ -99,13 +99,13 @@ Findings
    * - 16
      - A PB for a frame that starts two intervals ahead is dispatched at once. Its map cannot load yet, and the loader, which takes PBs in order, stops every port until it can.
      - serious
-     - A request whose start symbol is in neither the port's current nor its next interval is rejected with ``LATE``. A port's PBs are dispatched only for its current frame and only when the maps that the PB will reach are loaded (rows 40 and 41), so a frame that waits for a map keeps its PBs in its port's stager slots and the other ports go on; ``frame_late`` marks the wait, and a frame whose map has not come by the port's second interval change is dropped and closed by an empty flit (row 42). Open until the change is laid out and signed off.
-     - run ``test=requests`` (``LATE``); run ``test=tone_maps`` (frame before its map; port 0's map withheld while seven ports keep 485 Mb/s or more each, ``FIGURE map_hold_mbps``); runs close-8a and close-8 (layout trials; close-8 misses setup by 20.3 ps on one port path by the flow's reading, not signed off)
+     - A request whose start symbol is in neither the port's current nor its next interval is rejected with ``LATE``. A port's PBs are dispatched only for its current frame and only when the maps that the PB will reach are loaded (rows 40 and 41), so a frame that waits for a map keeps its PBs in its port's stager slots and the other ports go on; ``frame_late`` marks the wait, and a frame whose map has not come by the port's second interval change is dropped and closed by an empty flit (row 42). Closed: laid out and signed off as release 1.5 (run close-9).
+     - run ``test=requests`` (``LATE``); run ``test=tone_maps`` (frame before its map; port 0's map withheld while seven ports keep 485 Mb/s or more each, ``FIGURE map_hold_mbps``); run close-9 (release 1.5, ``13583c5``: signed off, setup +8.5 ps at SS, hold +13.6 ps at FF); layout trials close-8a and close-8 before it
    * - 17
      - Credits reserved at dispatch cover neither the pad nor short flits, so the loader can stop in mid-symbol and hang every port.
      - serious
-     - Every flit, pad included, is sent against a credit of its port. A PB is dispatched only against a reservation of the most flits it can send (ceil(C / 64) + 127, plus two for flits still in the link's last stage: 259, 215 or 203), so a PB in a lane never waits for a credit, and a pad that finds no credit pauses and keeps its place. The mapper must hold at least 259 flits of each port. Open until the change is laid out and signed off.
-     - runs ``test=reset_credits`` (credit stop before a PB or in the pad, core reset while ports are held), ``test=workload`` (port 5's credits held for 120,000 cycles while seven ports keep 485 Mb/s or more each, ``FIGURE credit_hold_mbps``); runs close-8a and close-8 (layout trials; close-8 misses setup by 20.3 ps on one port path by the flow's reading, not signed off)
+     - Every flit, pad included, is sent against a credit of its port. A PB is dispatched only against a reservation of the most flits it can send (ceil(C / 64) + 127, plus two for flits still in the link's last stage: 259, 215 or 203), so a PB in a lane never waits for a credit, and a pad that finds no credit pauses and keeps its place. The mapper must hold at least 259 flits of each port. Closed: laid out and signed off as release 1.5 (run close-9).
+     - runs ``test=reset_credits`` (credit stop before a PB or in the pad, core reset while ports are held), ``test=workload`` (port 5's credits held for 120,000 cycles while seven ports keep 485 Mb/s or more each, ``FIGURE credit_hold_mbps``); run close-9 (release 1.5, ``13583c5``: signed off, setup +8.5 ps at SS, hold +13.6 ps at FF); layout trials close-8a and close-8 before it
    * - 18
      - A port with one interval keeps two maps with the same tag, neither is ever released, and a third load is held for ever with ``tm_ready`` low for every port.
      - serious

@@ -8,8 +8,8 @@ and loads the coded bits onto the symbols of each port's two MIMO streams by
 tone map, answering the MAC's frame requests through a capacity unit. The
 block is hardened as one flat level in ASAP7 on the seven-layer stack (M1 to
 M7). Its core runs on ``clk`` at 1.0 GHz and its APB slave on ``pclk`` at
-100 MHz. The routed layout holds 59,800 placed cells and eight SRAMs (run
-close-7), and it is placed and connected at the chip level as it stands. The
+100 MHz. The routed layout holds 69,856 placed cells and eight SRAMs (release
+1.5, run close-9), and it is placed and connected at the chip level as it stands. The
 function behind the ports is in the Frame builder specification, and the
 ports, fields and registers are in the Frame builder interface.
 
@@ -114,8 +114,9 @@ off). The four SRAMs of the lanes are clocked behind the lanes' clock gates;
 in the sustained workload the lanes run on 98.2% and 98.7% of cycles and
 those SRAMs are still counted above their estimates. A workload with idler
 lanes is counted below them (Design review, Findings, row 39). Sign-off's power check
-counts the block at 48.76 mW at TT, 45.81 mW at SS and 55.32 mW at FF (run
-close-7); at TT the SRAMs take 28.34 mW and the logic 20.42 mW. The limit is
+counts the block at 51.55 mW at TT, 47.77 mW at SS and 59.17 mW at FF (run
+close-9; release 1.4, run close-7: 48.76, 45.81 and 55.32 mW); at TT the
+SRAMs take 28.18 mW and the logic 23.36 mW. The limit is
 2.5% of the supply per rail, taken as the block's share alone. The drop is
 measured from the strap ends, so the chip's drop up to those ends comes on
 top of it. The table gives sign-off's own drop check at each corner; the
@@ -132,28 +133,29 @@ points.
      - Left of the 2.5% share
      - Run
    * - TT (0.70 V)
-     - 1.98%
-     - 1.85%
-     - 0.52 points on ``VDD``, 0.65 on ``VSS``
-     - close-7
+     - 2.11%
+     - 2.07%
+     - 0.39 points on ``VDD``, 0.43 on ``VSS``
+     - close-9 (release 1.4: 1.98%, 1.85%)
    * - SS (0.63 V)
-     - 2.14%
-     - 2.03%
-     - 0.36 points on ``VDD``, 0.47 on ``VSS``
-     - close-7
+     - 2.27%
+     - 2.24%
+     - 0.23 points on ``VDD``, 0.26 on ``VSS``
+     - close-9 (release 1.4: 2.14%, 2.03%)
    * - FF (0.77 V)
-     - 2.00%
-     - 1.89%
-     - 0.50 points on ``VDD``, 0.61 on ``VSS``
-     - close-7
+     - 2.12%
+     - 2.06%
+     - 0.38 points on ``VDD``, 0.44 on ``VSS``
+     - close-9 (release 1.4: 2.00%, 1.89%)
 
-The worst ``VDD`` drop lies at a level-6 buffer of the register clock tree
-near (129.1, 80.2) um at every corner, among the row ends beside the lane 1
-interleaver's halo, south of the block buffers and north of the keep-out,
-whose column the M7 straps reach from the north alone. The worst ``VSS`` drop
-lies at a lane 1 gated-clock buffer near (102.1, 88.6) um at TT and SS, and
-at a cell near (108.4, 76.7) um at FF. Both rails meet their 2.5% share at every
-corner. The figures hold while the clock tree's buffers keep their places
+The worst ``VDD`` drop lies at a placement buffer near (115.6, 88.8) um at
+every corner, in the middle of the die beside the bit loader, west of the
+lane 1 interleaver's halo and north of the keep-out, whose column the M7
+straps reach from the north alone. The worst ``VSS`` drop lies at a clock
+delay buffer near (109.2, 88.0) um at every corner. The change after release
+1.4 added 10,056 cells and 2.8 mW at TT, which cost 0.13 to 0.21 points on
+each rail and corner. Both rails meet their 2.5% share at every corner. The
+figures hold while the clock tree's buffers keep their places
 beside both nets' M7 fingers; a change of the tree in an ECO at the chip
 level should be measured again.
 
@@ -174,7 +176,7 @@ Signal pins stand on the die edge at a pitch of at least 0.192 um. North
 and south pins are on M5 and east and west pins on M4. No signal pin is on M6,
 where the M6 straps run to the east and west edges. The positions below are
 pin centres along the edge, from the final database of run close-4 (every
-pin the same in runs close-5 to close-7), and the
+pin the same in runs close-5 to close-9), and the
 abstract gives each pin's shape.
 
 .. list-table::
@@ -290,22 +292,24 @@ and the block's see the same edge. The timing of the block assumes a
      - Run
    * - ``clk``
      - 1.0 ns (10 ns in shift)
-     - 0.372 ns
-     - 0.272 ns
-     - 0.215 ns
-     - close-7
+     - 0.405 ns
+     - 0.293 ns
+     - 0.231 ns
+     - close-9
    * - ``pclk``
      - 10 ns
-     - 0.080 ns
-     - 0.058 ns
-     - 0.045 ns
-     - close-7
+     - 0.074 ns
+     - 0.054 ns
+     - 0.042 ns
+     - close-9
 
 The figures are the mean arrival of each clock at the block's registers that
-sign-off reported on the final layout. There the clock skew is 64 ps,
-registers on port paths lie within 30 ps of the mean for ``clk`` at SS (28
+sign-off reported on the final layout. There the clock skew is 82 ps,
+registers on port paths lie within 32 ps of the mean for ``clk`` at SS (28
 ps at TT, 27 ps at FF; limit 50 ps), and the largest clock-pin slew inside
-the block is 30.6 ps at TT (limit 60 ps). The clock-tree stage keeps every
+the block is 56.9 ps at TT (limit 60 ps), at lane 1's encoder registers,
+which the tree stage moved to a leaf 40 to 60 um away to bring them near the
+mean (release 1.4: 64 ps, 30 ps and 30.6 ps). The clock-tree stage keeps every
 register that a port reaches through logic alone, or that reaches an output
 port, within 45 ps of the mean by its own estimate (design review row 36); a
 top that retimes the block's ports against another reference should leave
@@ -548,9 +552,9 @@ ports, and each timing model is written in a session with one corner loaded.
      - ``frame_builder_SS.spef``, ``frame_builder_TT.spef``, ``frame_builder_FF.spef``
      - one extraction, the same in each file, because the kit has one set of RC rules
 
-The views of run close-7 measure 128.2 MB (GDS), 596 KB (abstract), 679 to
-681 KB for each timing model, 307 KB and 314 KB for the constraints of
-``func`` and ``shift``, 7.1 MB (netlist) and 116 MB for each SPEF.
+The views of run close-9 measure 136.4 MB (GDS), 624 KB (abstract), 680 to
+681 KB for each timing model, 313 KB and 307 KB for the constraints of
+``func`` and ``shift``, 8.4 MB (netlist) and 131.9 MB for each SPEF.
 
 How the timing models are made
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,11 +586,11 @@ Two scripts check the views, and each was seen to fail on a bad input.
 ``scripts/check_abstract.py`` checks that the abstract is the die's size, that
 its 690 signal pins match the netlist and the models, that it has no M8, M9, V7
 or V8, and that its straps lie on the chip's pattern; it passed on run
-close-6 and on run close-7. ``make check-model``
+close-6, close-7 and close-9. ``make check-model``
 (``scripts/check_timing_model.sh``) times each model in a fresh session
 against the handed-off constraints and compares each port group's worst setup
-and hold slack with the flat routed design, within 5 ps. In runs close-4,
-close-5, close-6 and close-7 it passed at SS and FF, all 44 port groups within 5 ps; in run close-3 every
+and hold slack with the flat routed design, within 5 ps. In runs close-4 to
+close-7 and close-9 it passed at SS and FF, all 44 port groups within 5 ps; in run close-3 every
 output group had agreed within 0.1 ps, the resets' recovery within 0.2 ps and
 the inputs within 3.5 ps. In run close-2, before these corrections, 21 port groups at
 SS and 19 at FF were outside 5 ps, up to 131 ps on output hold and 307 ps on
@@ -595,10 +599,11 @@ recovery.
 Changes after release 1.4
 -------------------------
 
-The main branch changes the bit loader so that a port that waits for a tone
-map or for mapper credits holds no other port. These changes are not in
-release 1.4, whose views and abstract are the ones committed, and they are
-not yet laid out or signed off. No pin, field width or timing budget changes.
+Release 1.5 changes the bit loader so that a port that waits for a tone
+map or for mapper credits holds no other port. It was laid out in the
+outline, floorplan, pins and grid of release 1.4 and signed off (run
+close-9, commit ``13583c5``); the committed views and abstract are release
+1.5's. No pin, field width or timing budget changes.
 What the chip sees at the ports:
 
 .. list-table::
@@ -635,35 +640,43 @@ What the chip sees at the ports:
 Status
 ------
 
-The block is signed off. Release 1.4 (commit ``6f8aed3``, tag ``1.4``) was
-built in two clones of the same files with byte-identical views (run
-close-7); the release run on the second build ended ``SIGNOFF PASS`` with 30
-checks passed, sign-off's own power and drop checks among them. Releases
-1.1 to 1.3 were not signed off, because the limits gave the 256x64 SRAM a
-``macro_mw`` of zero, which sign-off's power and drop checks do not take
-(Design review, Findings, row 38).
+The block is signed off. Release 1.5 (commit ``13583c5``, tag ``1.5``) was
+built in two clones of the same files with identical views (run close-9);
+the release run on the second build ended ``SIGNOFF PASS`` with 30 checks
+passed, sign-off's own power and drop checks among them, and its drop
+checks at SS and FF passed too. Release 1.4 (commit ``6f8aed3``) stays
+buildable and signed off as it was. Releases 1.1 to 1.3 were not signed
+off, because the limits gave the 256x64 SRAM a ``macro_mw`` of zero, which
+sign-off's power and drop checks do not take (Design review, Findings, row
+38).
 
 Open items:
 
-* Setup and hold margins are 28.4 ps (setup, SS) and 16.9 ps (hold, FF) in
-  run close-7, with SRAM timing from typical views only. Flat timing at a top
-  has read hold inside a block 4 to 6 ps worse than the block alone, so the
-  top should time the block flat, with its SPEF, before relying on that
-  margin. The worst hold path at FF is an SRAM write-data input of the
-  stager; the worst port path is ``seg_tdata[59]`` at +17.4 ps (Design
-  review, Findings, row 37).
+* Setup and hold margins are 8.5 ps (setup, SS) and 13.6 ps (hold, FF) in
+  run close-9 (release 1.4: 28.4 and 16.9 ps), with SRAM timing from typical
+  views only. The worst setup path at SS is the input ``req_valid`` into the
+  capacity unit through two hold buffers; the worst hold path at FF is a
+  scan path inside the stager. Flat timing at a top has read hold inside a
+  block 4 to 6 ps worse than the block alone, so the top should time the
+  block flat, with its SPEF, before relying on that margin (Design review,
+  Findings, row 37).
+* The largest clock-pin slew is 56.9 ps at TT against 60 ps.
 * The SRAM count holds for the sustained workload; the lanes' SRAMs are
   clocked behind the lanes' clock gates, and a workload with idler lanes is
   counted below the estimates (Design review, Findings, row 39).
-* Sign-off checks 88 of the deck's 437 windows. The kit's metal and via rules over the whole GDS (``make klayout-beol``) found no marker of a rule that sign-off judges, and no M1.S.4-5 marker (523,427 markers in 11 rules that stock blocks break too, run close-7). The ECO stage closes each router V1 pad that M1.S.4-5 would flag with an M1 patch of its net; the routers of close-6 and close-7 left none.
+* Sign-off checks 88 of the deck's 437 windows. The kit's metal and via
+  rules over the whole GDS (``make klayout-beol``) were last run on release
+  1.4's layout, where they found no marker of a rule that sign-off judges
+  and no M1.S.4-5 marker; they were not run on release 1.5's. The ECO stage
+  closes each router V1 pad that M1.S.4-5 would flag with an M1 patch of
+  its net.
 * The timing models match the flat design at the constraints' loads; their
   slope over other loads is ``write_timing_model``'s and is not checked, and
   only OpenSTA has read them.
 * Two surviving mutants cannot be observed at any port (the lanes' clock-gate
-  enable and the order of the halves of a tone-map word, which is only summed).
-* In release 1.4, a bit loader that waits for a missing tone map, or for
-  one port's credits, holds the other ports (Design review, Findings, rows 16
-  and 17). The main branch changes this (Changes after release 1.4).
+  enable and the order of the halves of a tone-map word, which is only
+  summed), and four more survive (the late-frame time-out, its prescaler and
+  two others), within sign-off's bars.
 
 A chip sign-off that requires each hardened block's passing result can take
-release 1.4's.
+release 1.5's.

@@ -225,6 +225,15 @@ column.
      - 0
      - 0 router violations; sign-off not run
      - core 40,769, cells 9,711 um2 (own count)
+   * - ``close-9.rst``
+     - ``c6051f8`` (layout), ``13583c5`` (release)
+     - the change after release 1.4 in the frozen outline, two clones side by side from empty build folders; the ECO stage reads its own extraction and closes the ``tm_valid`` path in a second round; whole sign-off with ``--record`` on the first ``SIGNOFF PASS``, 29 passed; release run on the second ``SIGNOFF PASS``, 30 passed (tag 1.5); drop (sign-off) 2.11% / 2.07% at TT, 2.27% / 2.24% at SS, 2.12% / 2.06% at FF
+     - +0.0085 (SS)
+     - 0
+     - +0.0136 (FF)
+     - 0
+     - 0 in 88 of 437 windows; whole GDS not run
+     - core 40,769, cells 9,711 um2
 
 Releases
 --------
@@ -259,6 +268,10 @@ signoff/frame_builder.toml --release``) was made on a clean build of it.
      - ``6f8aed3``
      - close-7
      - ``SIGNOFF PASS``, 30 passed (``make signoff SIGNOFF_ARGS=--release``, 1,775 s with the routed checks and the drop check); signed off
+   * - 1.5
+     - ``13583c5``
+     - close-9
+     - ``SIGNOFF PASS``, 30 passed (``make signoff SIGNOFF_ARGS=--release``, 1,275 s with the routed checks and the drop check); signed off
 
 Releases 1.1 to 1.3 were not signed off because the limits gave the 256x64
 SRAM a ``macro_mw`` of zero, which sign-off's power and drop checks do not
@@ -293,7 +306,7 @@ gave byte-identical databases and views equal to the committed ones, and
 every stage's stored input hash equalled the one that ``08cbc8f``'s files
 give. Two clean builds of release 1.1's flow, two pairs of close-5's (the
 first pair on a machine since replaced), the pair of close-6's and the pair
-of close-7's repeated every stage. The difference therefore lies outside the
+of close-7's and the pair of close-9's repeated every stage. The difference therefore lies outside the
 committed files: in the host or the tool build of that clean build, which the
 stage hashes name only by the tools' version strings (run close-4, design
 review row 31). Since close-4 every stage hash carries the OpenROAD and Yosys

@@ -1,6 +1,9 @@
 Run close-8: the change after release 1.4 in the frozen outline, release 1.5
 ============================================================================
 
+The change was closed and signed off as release 1.5 in run close-9
+(``runs/close-9.rst``), with the ECO stage's second round.
+
 The change after release 1.4 closes design review rows 16 and 17: a port that
 waits for a tone map or for mapper credits no longer holds the other ports.
 Its two layout trials (close-8a and close-8b, ``runs/close-8a.rst``) were
