@@ -36,15 +36,15 @@ Changes
 The first version of the second round (``450aafe``) routed the block
 globally from scratch. In both clones it ended at -61.5 ps of slow setup on
 its extraction (lane 0's encoder, ``word_valid`` into ``write_data[72]``,
-with 77.6 ps of wire delay on one fanout-34 net that the new global route
-had taken round a detour) and +2 ps of fast hold, with three slew misses;
+with 77.6 ps of wire delay and 234 ps of slew at one sink of a fanout-34
+net that the new global route had routed anew) and +2 ps of fast hold, with three slew misses;
 both builds were stopped in the views stage, and ``c6051f8`` keeps the
 guides.
 
 Build
 -----
 
-``relN``'s stages (``relO``'s took the same time within 2%):
+``relN``'s stages (``relO``'s were within 3% of these):
 
 .. list-table::
    :header-rows: 1
