@@ -340,13 +340,19 @@ CI times
      - machine of close-5, beside one build
    * - ``5eb1c4c``
      - 1,344 s
-     - present machine, beside the drop check at SS and FF, a 4-thread timing trial and a release run of 10 jobs
+     - machine of close-6 and close-7, beside the drop check at SS and FF, a 4-thread timing trial and a release run of 10 jobs
    * - ``0166bd7``
      - 1,398 s
-     - present machine, otherwise idle
+     - machine of close-6 and close-7, otherwise idle
    * - ``e744fa7``
      - 1,348 s
-     - present machine, otherwise idle (run close-7)
+     - machine of close-6 and close-7, otherwise idle (run close-7)
+   * - ``c01f2ff``
+     - 1,815 s
+     - machine of close-8, otherwise idle
+   * - ``c5dc874``
+     - 977 s
+     - machine of close-9 (present), otherwise idle (release 1.5)
 
 The flow side (through placement) sets the time, and the testbench side
 (testbench, coverage and mutants) runs beside it.
