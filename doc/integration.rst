@@ -665,11 +665,10 @@ Open items:
   clocked behind the lanes' clock gates, and a workload with idler lanes is
   counted below the estimates (Design review, Findings, row 39).
 * Sign-off checks 88 of the deck's 437 windows. The kit's metal and via
-  rules over the whole GDS (``make klayout-beol``) were last run on release
-  1.4's layout, where they found no marker of a rule that sign-off judges
-  and no M1.S.4-5 marker; they were not run on release 1.5's. The ECO stage
-  closes each router V1 pad that M1.S.4-5 would flag with an M1 patch of
-  its net.
+  rules over the whole GDS (``make klayout-beol``) found no marker of a rule
+  that sign-off judges and no M1.S.4-5 marker (525,947 markers in 11 rules
+  that stock blocks break too, run close-9). The ECO stage closes each
+  router V1 pad that M1.S.4-5 would flag with an M1 patch of its net.
 * The timing models match the flat design at the constraints' loads; their
   slope over other loads is ``write_timing_model``'s and is not checked, and
   only OpenSTA has read them.

@@ -182,6 +182,17 @@ VDD at SS (sign-off's ``drop_ss.toml`` power table, the project's own drop
 analysis, ``scripts/drop_map.py``): the worst point, 14.3 mV (2.27%), in the
 middle of the die.
 
+Whole GDS
+---------
+
+The kit's metal and via rules over the whole GDS of ``relO`` (``make
+klayout-beol``, about 420 s after the release run): 525,947 markers in the
+same 11 rules as release 1.4 (523,427), all of them rules that stock blocks
+break too, none of a rule that sign-off judges, and no M1.S.4-5 marker. By
+rule: V6.M7.AUX.2 342,968; V2.M3.AUX.2 77,896; V5.M6.AUX.2 61,923;
+V4.M5.AUX.2 29,516; M1.S.2 (unnamed in the deck) 10,678; V1.S.4 1,974;
+M1.S.6 426; M4.S.5 322; M5.S.5 124; M4.S.3 90; M4.S.4 30.
+
 Release run
 -----------
 
@@ -205,4 +216,3 @@ What was not done
   and 104 and 108 still survive, and 4 and 101 are not observable. The
   time-out check that caught mutant 105 in close-8 was lost with that
   machine (``runs/close-8.rst``).
-* ``make klayout-beol`` was not run on this layout.
