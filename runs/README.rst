@@ -232,7 +232,7 @@ column.
      - 0
      - +0.0136 (FF)
      - 0
-     - 0 in 88 of 437 windows; whole GDS not run
+     - 0 in 88 of 437 windows; whole GDS: none of a judged rule, no M1.S.4-5
      - core 40,769, cells 9,711 um2
 
 Releases
