@@ -43,8 +43,9 @@ ci: model-test function place early layout-check
 # full sign-off
 # The layout and its views are rebuilt, ECO round included, from whatever
 # stage changed; then the project's own checks (log in
-# build/signoff/routed-checks.log) run beside the whole sign-off, and the
-# drop check follows on sign-off's power table. Every part runs, whatever
+# build/signoff/routed-checks.log) run beside the whole sign-off, the drop
+# check follows on sign-off's power table, and sign-off's power and drop
+# checks run again at SS and FF (drop-corners). Every part runs, whatever
 # fails first, and the target fails if any part did.
 FINAL_DB := $(FLOW_RESULTS)/6_final.odb
 POWER_SOURCES := signoff/power_sources.toml
@@ -115,6 +116,7 @@ signoff:
 	wait $$checks || failed="$$failed routed-checks"; \
 	grep -E '^(power-sources|routed-checks|own-checks|check-cases|abstract|views-compare):' build/signoff/routed-checks.log; \
 	$(MAKE) --no-print-directory drop-check DROP_CORNER=TT DROP_TABLE=$(SIGNOFF_OUT)/power/instances.tsv || failed="$$failed drop-check"; \
+	$(MAKE) --no-print-directory drop-corners || failed="$$failed drop-corners"; \
 	echo "signoff: took $$(( $$(date +%s) - start )) s in all"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: every part ran; the verdict is the last line of the sign-off run above"

@@ -66,10 +66,15 @@ if {!$shift_mode} {
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# The SRAMs have typical views only, so they carry twice the margin.
+# The SRAMs have typical views only, so they carry twice the margin. A cell
+# delay derate leaves timing checks alone, so the setup and hold values of
+# their inputs get a check derate of their own, 1.10 at both ends, which
+# lengthens each by 10%.
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x256} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
 }
 
 # port budgets

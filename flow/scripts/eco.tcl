@@ -95,35 +95,6 @@ proc unbuffered_ports {} {
   return $found
 }
 
-# The hold repair of the flow, whose SDC keeps rst_n's hold checks for test
-# mode, put a delay cell on the trunk of rst_n. That trunk also feeds the
-# reset synchronizer's test-mode bypass, whose path sign-off bounds by one clk
-# period in func (1.0 ns with a 0.4 ns input delay), and the delay cell made it
-# 30 ps too long. The delay is wanted only at the synchronizer's own flops, so
-# it moves in front of their reset pins.
-proc trunk_delay_cells {port} {
-  set found {}
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  while {1} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1} {
-      break
-    }
-    set inst [[lindex $loads 0] getInst]
-    if {![string match HB* [[$inst getMaster] getName]]} {
-      break
-    }
-    lappend found $inst
-    set net [[$inst findITerm Y] getNet]
-  }
-  return $found
-}
-
 # Every signal wire goes and the router routes the whole block again from
 # the guides, as the routing stage did. Rerouting only the touched nets left
 # the router stopping with DRT-1231 on scan-enable pins of untouched nets
@@ -345,17 +316,13 @@ set setup_target 10
 set hold_short [expr {[worst_slack -corner fast -min] < $hold_margin}]
 set leaves [sram_clocks_on_leaves]
 set ports [unbuffered_ports]
-set reset_port rst_n
-set reset_flops {u_core_reset.stage1$_DFF_PN0_ u_core_reset.stage2$_DFF_PN0_}
-set trunk_cells [trunk_delay_cells $reset_port]
 set summary [open $reports/eco_summary.rpt w]
 puts $summary "timing before: [expr {[llength $timing] ? [join $timing {, }] : {met}}]"
 puts $summary [format "fast hold slack before %.1f ps, margin %d ps" [worst_slack -corner fast -min] $hold_margin]
 puts $summary "SRAM clock pins on leaf nets: [llength $leaves]"
 puts $summary "ports without a buffer: [llength $ports]"
-puts $summary "delay cells on the $reset_port trunk: [llength $trunk_cells]"
 
-set round [expr {[llength $timing] || $hold_short || [llength $leaves] || [llength $ports] || [llength $trunk_cells]}]
+set round [expr {[llength $timing] || $hold_short || [llength $leaves] || [llength $ports]}]
 if {$round} {
   set placed [placement_snapshot]
   set touched [dict create]
@@ -421,45 +388,6 @@ if {$round} {
     $buffer setPlacementStatus PLACED
     dict set touched [$old getName] $old
     puts $summary "$name: buffer [$buffer getName]"
-  }
-
-  # the reset's delay cells from the trunk to the synchronizer's flops
-  if {[llength $trunk_cells]} {
-    set delay_master [[lindex $trunk_cells 0] getMaster]
-    foreach inst $trunk_cells {
-      set in [[$inst findITerm A] getNet]
-      set out [[$inst findITerm Y] getNet]
-      foreach iterm [$out getITerms] {
-        if {[$iterm getInst] ne $inst} {
-          $iterm connect $in
-        }
-      }
-      puts $summary "$reset_port: delay cell [$inst getName] taken off the trunk"
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out
-      dict set touched [$in getName] $in
-    }
-    set pins {}
-    foreach flop $reset_flops {
-      set inst [$block findInst $flop]
-      if {$inst eq "NULL"} {
-        error "eco: no reset synchronizer flop $flop"
-      }
-      lappend pins [$inst findITerm RESETN]
-    }
-    set trunk [[lindex $pins 0] getNet]
-    set branch [odb::dbNet_create $block resetnet_eco_0]
-    set delay [odb::dbInst_create $block $delay_master resetdelay_eco_0]
-    [$delay findITerm A] connect $trunk
-    [$delay findITerm Y] connect $branch
-    foreach pin $pins {
-      $pin connect $branch
-    }
-    lassign [[lindex $pins 0] getAvgXY] found x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    dict set touched [$trunk getName] $trunk
-    puts $summary "$reset_port: delay cell [$delay getName] in front of [join $reset_flops {, }]"
   }
 
   repair_design -slew_margin 10 -cap_margin 10
@@ -570,7 +498,6 @@ set after [violations]
 puts $summary "timing after: [expr {[llength $after] ? [join $after {, }] : {met}}]"
 puts $summary "SRAM clock pins on leaf nets after: [llength [sram_clocks_on_leaves]]"
 puts $summary "ports without a buffer after: [llength [unbuffered_ports]]"
-puts $summary "delay cells on the $reset_port trunk after: [llength [trunk_delay_cells $reset_port]]"
 foreach corner {slow fast} {
   foreach side {max min} {
     set check [expr {$side eq "max" ? "setup" : "hold"}]
