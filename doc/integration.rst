@@ -385,8 +385,8 @@ In ``func``, ``scan_en`` and ``test_mode`` are held at 0. ``rst_n`` and
 ``presetn`` are asynchronous there, and each is bounded by one period of its
 own clock with no removal check, because the release is synchronized again
 inside the block. In ``shift`` each port has 40% of the 10 ns period outside
-(4.0 ns), the resets are timed as ordinary inputs, and the ``map_*`` outputs
-carry the ordinary 10 fF load.
+(4.0 ns) and the ``map_*`` outputs carry the ordinary 10 fF load. The resets
+are held deasserted in ``shift`` and are not timed there.
 
 Resets
 ------
@@ -422,8 +422,9 @@ fall at the edge where the synchronized reset asserts. From the next edge
 until release, ``rsp_valid`` and ``map_valid`` are low and ``map_init`` is
 high. The credit counts restart at 0, so the mapper must flush and return its
 full depth of credits. The MAC must treat the frames in flight as lost. An
-APB access already passed to ``clk`` completes with ``apb_pslverr``, and an
-access that starts during the core reset waits with ``apb_pready`` low until
+APB access in flight when the core is reset completes with ``PSLVERR``, or
+normally if ``clk`` had already performed it. The reset clears what it wrote.
+An access that starts during the core reset waits with ``apb_pready`` low until
 the reset ends.
 
 An APB reset alone ends the APB access in flight. The core completes or

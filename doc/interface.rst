@@ -234,7 +234,7 @@ All registers reset to 0 on a core reset.
    * - 0x010
      - ``TM_MISMATCH``
      - RO
-     - [15:0] port-streams whose last completed load differed from the capacity (sticky)
+     - [15:0] port-streams that have completed a load whose total differed from the capacity (sticky)
    * - 0x014
      - ``IVL_CURRENT``
      - RO

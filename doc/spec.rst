@@ -73,12 +73,13 @@ port. Slot 0 of port p is words 32p to 32p+31 of the first stager SRAM, and
 slot 1 is the same words of the second. Beat b is written to word 32p+b. A
 slot completes when ``seg_tlast`` comes with beat 31. A segment that ends
 earlier, or whose beat 31 has no ``seg_tlast``, is discarded up to its
-``seg_tlast``. Its slot stays free and the event ``seg_discard`` is counted. A
+``seg_tlast``. Its slot is freed and the event ``seg_discard`` is counted. A
 segment for a port with no free slot is discarded in the same way and counted
 as ``seg_overrun``. Each discarded segment raises exactly one event: an
 overrun at its first beat, a short segment at its ``seg_tlast`` and a long one
 at its beat 31. The stager never lowers ``seg_tready`` for a full port.
-``seg_slot_free[p]`` tells the MAC that port p has a free slot.
+A slot is taken from its segment's first beat until its PB is dispatched.
+``seg_slot_free[p]`` is high while port p has a slot that is not taken.
 
 PB format
 ~~~~~~~~~
@@ -475,9 +476,9 @@ outputs (``seg_tready``, ``tm_ready``, ``req_ready``) fall at the edge where
 the synchronized reset asserts. From the next edge on, ``rsp_valid`` and
 ``map_valid`` are low and ``map_init`` is high, until the reset is released. A beat on a
 port in the first cycle after reset is taken normally. The MAC must treat every
-frame in flight as lost. An APB access whose request has already been passed
-to ``clk`` when the core is reset completes on the ``pclk`` side with
-``PSLVERR``. An access that starts while the core is in reset waits with
+frame in flight as lost. An APB access in flight when the core is reset
+completes with ``PSLVERR``, or normally if ``clk`` had already performed it.
+The reset clears what it wrote. An access that starts while the core is in reset waits with
 ``apb_pready`` low until the reset ends, and is then performed. After the reset
 the ``clk`` side takes a new request only after it has seen the request low, so
 no access is performed twice. The shadow and status registers are cleared.
