@@ -509,9 +509,10 @@ SRAMs
      - tone-map slots
      - 5 mW
 
-The SRAMs have typical timing views only. The constraints derate them by 10%,
-early and late, in both modes and at all corners, in place of the 5% on other
-cells, and the block's SS and FF models take their SRAM timing from those
+The SRAMs have typical timing views only. The constraints derate their
+delays by 10%, early and late, in place of the 5% on other cells, and make
+the setup and hold values of their inputs 10% longer, in both modes and at
+all corners. The block's SS and FF models take their SRAM timing from those
 typical views. Their power figures are estimates (26 mW in all), added to the
 logic's measured power in the drop analysis. The installed simulation models
 merge a write into the stored word, so the block is simulated with the
