@@ -318,11 +318,17 @@ report_worst_slack -min
 # registers lie nearest the mean, if that gains port_gain_ps; a leaf buffer
 # left without loads is removed. The stage stops if a port register is still
 # more than port_stop_ps from the mean at either corner.
+# A leaf's arrival is read once a pass, and registers moved onto it make it
+# later. One pass once put ten slot-free registers on one leaf, taken at
+# +21.9 ps, and they ended at +46.2 ps, so a leaf takes at most
+# port_leaf_moves registers a pass, and up to four passes run, each on a new
+# estimate.
 set port_move_ps 30.0
 set port_gain_ps 10.0
 set port_stop_ps 45.0
 set port_reach [um 40]
 set port_leaf_limit 20
+set port_leaf_moves 3
 
 proc is_register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
@@ -419,15 +425,16 @@ set port_moved 0
 set emptied {}
 
 # Registers moved off a leaf leave the rest of it lightly loaded and earlier,
-# so a second pass takes those that the first pass pushed past the threshold,
-# and looks half as far again for a leaf.
-foreach pass {1 2} {
+# so later passes take those that an earlier pass pushed past the threshold,
+# and look half as far again for a leaf.
+foreach pass {1 2 3 4} {
   set reach $port_reach
   if {$pass > 1} {
     estimate_parasitics -placement
     set reach [expr {$port_reach * 3 / 2}]
   }
   lassign [port_latencies $port_regs] deviations net_arrivals
+  set leaf_moves [dict create]
   foreach inst [lsort -command compare_inst_names $port_regs] {
     set name [$inst getName]
     if {![dict exists $deviations $name]} {
@@ -450,6 +457,9 @@ foreach pass {1 2} {
       if {$driver eq "NULL" || [llength [$net getITerms]] > $port_leaf_limit} {
         continue
       }
+      if {[dict exists $leaf_moves [$net getName]] && [dict get $leaf_moves [$net getName]] >= $port_leaf_moves} {
+        continue
+      }
       lassign [$driver getAvgXY] found x y
       if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
         continue
@@ -467,6 +477,7 @@ foreach pass {1 2} {
     }
     $iterm disconnect
     $iterm connect $best
+    dict incr leaf_moves [$best getName]
     lappend emptied $current
     puts [format "cts: port register %s moved from %s (%+.1f ps) to %s (%+.1f ps)" $name [$current getName] $now [$best getName] $best_deviation]
     incr port_moved
