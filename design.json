@@ -65,6 +65,7 @@
       "+test=interleaved +seed=2",
       "+test=segments",
       "+test=tone_maps",
+      "+test=tm_release",
       "+test=tables",
       "+test=requests",
       "+test=reset_segment",

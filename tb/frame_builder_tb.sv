@@ -2054,6 +2054,174 @@ module frame_builder_tb;
     map_hold();
   endtask
 
+  // Port-stream ps loads interval 0 into slot 1 while its port moves from 0 to 1,
+  // the change coming offset cycles after the first beat. The slot must be free
+  // again after the move to 2. A known completion is checked, an unknown one measured.
+  // Behind another load, the first beat waits in the store and the change comes
+  // one cycle after it.
+  task automatic ended_load(input int port, input int side, input int offset, input bit behind,
+                            input string name, inout int completion, output bit ok);
+    int ps = 2 * port + side;
+    int other = ps ^ 1;
+    int seen = -1;
+    int waited = 0;
+
+    ok = 0;
+    send_map(make_map(other, 2, 10, 100, 0));
+    send_map(make_map(ps, 1, 10, 100, 0));
+    if (behind) begin
+      // the first beat is taken behind the last of interval 1's map and waits for its sum
+      send_map(make_map(ps, 0, 10, 100, 0));
+      while (!(tm_busy && tm_now.interval == 0 && tm_beat == 0))
+        step();
+      ivl_target[port] = 1;
+      step();
+      if (tm_beat != 1 || tm_ready)
+        fail($sformatf("bench: %s: the first beat did not wait (beat %0d, tm_ready %b)", name, tm_beat, tm_ready));
+    end else begin
+      wait_maps();
+      send_map(make_map(ps, 0, 10, 100, 0));
+      if (offset == 0)
+        ivl_target[port] = 1;
+
+      // both slots are valid from the edge at which the load completes
+      while (waited < offset || seen < 0) begin
+        step();
+        waited++;
+        if (!tm_slot_free[ps] && seen < 0)
+          seen = waited;
+        if (waited == offset)
+          ivl_target[port] = 1;
+        if (waited > 400) begin
+          fail($sformatf("%s: the load of interval 0 did not complete", name));
+          return;
+        end
+      end
+      if (completion < 0)
+        completion = seen;
+      else if (seen != completion)
+        fail($sformatf("bench: %s: load completed %0d cycles after its first beat, expected %0d", name, seen, completion));
+    end
+    wait_maps();
+    step(100);
+
+    set_interval(port, 2);
+    release_slots(port, 0);
+    send_map(make_map(ps, 2, 10, 100, 0));
+    wait_maps();
+    if (!tm_slot_free[ps]) begin
+      fail($sformatf("%s: tm_slot_free[%0d] low after the interval 2 load, interval 0 still holds a slot", name, ps));
+      return;
+    end
+    send_map(make_map(other, 3, 10, 100, 0));
+    wait_maps();
+    if (tm_slot_free[other])
+      fail($sformatf("%s: port-stream %0d lost its map of interval 2", name, other));
+    send_map(make_map(ps, 3, 10, 100, 0));
+    wait_maps();
+    check_slot_free(name);
+
+    // a frame over intervals 2 and 3 uses the new maps
+    send_good(port, 2);
+    send_request(port, 25, 10, 0, 2);
+    wait_frames();
+
+    set_interval(port, 3);
+    set_interval(port, 0);
+    check_slot_free({name, ", back in interval 0"});
+    ok = 1;
+  endtask
+
+  // a failed case leaves a map of interval 0 behind, so the next starts after a core reset
+  task automatic tm_release_restart(input port_table_t t);
+    core_reset(45.0);
+    set_table(0, t);
+    set_table(1, t);
+    set_interval(0, 0);
+    set_interval(1, 0);
+  endtask
+
+  task automatic test_tm_release();
+    port_table_t t = '{default: 0};
+    int completion = -1;
+    int offsets[$];
+    bit ok;
+
+    power_up();
+    t.half_cycle = 40;
+    t.interval_count = 4;
+    t.interval_end = '{9, 19, 29, 39, 40, 41};
+    for (int j = 0; j < 6; j++) begin
+      t.capacity[0][j] = 1000;
+      t.capacity[1][j] = 1000;
+    end
+    set_table(0, t);
+    set_table(1, t);
+
+    // change after the load completed, which times it, then at the first, a middle
+    // and the last beat, after the last beat, in the completion cycle and the one after
+    ended_load(0, 0, 60, 0, "change 29 cycles after the last beat", completion, ok);
+    if (!ok)
+      tm_release_restart(t);
+    offsets = '{0, 16, 31, 32, 52, completion - 2, completion - 1};
+    foreach (offsets[k]) begin
+      ended_load(0, 0, offsets[k], 0, $sformatf("change %0d cycles after the first beat", offsets[k]), completion, ok);
+      if (!ok)
+        tm_release_restart(t);
+    end
+    ended_load(1, 1, completion - 2, 0, "port-stream 3, change in the completion cycle", completion, ok);
+    if (!ok)
+      tm_release_restart(t);
+    ended_load(0, 0, 0, 1, "change while the first beat waits behind a load", completion, ok);
+    if (!ok)
+      tm_release_restart(t);
+
+    // a change one cycle before the first beat leaves a map for the next interval 0
+    send_map(make_map(0, 1, 10, 100, 0));
+    wait_maps();
+    ivl_target[0] = 1;
+    step();
+    send_map(make_map(0, 0, 10, 100, 0));
+    wait_maps();
+    set_interval(0, 2);
+    send_map(make_map(0, 2, 10, 100, 0));
+    wait_maps();
+    if (tm_slot_free[0])
+      fail("a map loaded after its interval ended was released at the next change");
+    check_slot_free("load after the change");
+    set_interval(0, 3);
+    set_interval(0, 0);
+    set_interval(0, 1);
+    check_slot_free("interval 0 left again");
+
+    // a change of another interval of the port during the load
+    send_map(make_map(0, 3, 10, 100, 0));
+    step(16);
+    ivl_target[0] = 2;
+    wait_maps();
+    set_interval(0, 3);
+
+    // a change of another port from the same interval during the load
+    send_map(make_map(0, 0, 10, 100, 0));
+    step(16);
+    ivl_target[1] = 1;
+    wait_maps();
+    step(24);
+    if (tm_slot_free[0])
+      fail("interval 3's map, loaded while the index left 1, was released when it left 2");
+    check_slot_free("intervals 3 and 0 loaded");
+    set_interval(0, 0);
+    send_map(make_map(0, 1, 10, 100, 0));
+    wait_maps();
+    if (tm_slot_free[0])
+      fail("port 0's map of interval 0 was released by port 1 leaving interval 0");
+    check_slot_free("intervals 0 and 1 loaded");
+    set_interval(0, 1);
+    set_interval(0, 2);
+    check_slot_free("all released");
+    check_status("after the loads");
+  endtask
+
   task automatic wait_dropped(input int port, input int count);
     int waited = 0;
     while (drops_seen[port] < count && waited < 50000) begin
@@ -2768,6 +2936,7 @@ module frame_builder_tb;
       void'($urandom(seed));
     case (test_name)
       "power_up": watchdog_us = 200.0;
+      "tm_release": watchdog_us = 200.0;
       "workload", "tables", "reset_credits": watchdog_us = 600.0;
       default: watchdog_us = 400.0;
     endcase
@@ -2788,6 +2957,7 @@ module frame_builder_tb;
       "interleaved": test_interleaved();
       "segments": test_segments();
       "tone_maps": test_tone_maps();
+      "tm_release": test_tm_release();
       "tables": test_tables();
       "requests": test_requests();
       "reset_segment": test_reset_segment();
