@@ -294,6 +294,10 @@ capacity of that port-stream and interval, and a difference raises
 
 ``ivl_*`` gives each port's current interval. When a port's index changes,
 every slot of its two port-streams whose tag is the old index is invalidated.
+A load of either port-stream whose interval is the old index and that is in
+progress at the change, from the cycle of its first beat to the cycle in which
+its slot becomes valid, still completes. Its slot is then invalidated at the
+port's next index change, whatever its tag.
 
 Frame loading
 ~~~~~~~~~~~~~

@@ -42,6 +42,8 @@ module tone_map_store
   // beat buffer, head in entry 0
   logic [1:0][BEAT_WIDTH-1:0] beat_entry;
   logic [1:0]                 beat_count;
+  logic [1:0]                 entry_ended;
+  logic [1:0]                 entry_ends;
   logic                       ready_q;
   logic                       arrive;
   logic                       pop;
@@ -61,6 +63,7 @@ module tone_map_store
   logic [3:0]                 load_stream;
   logic [2:0]                 load_interval;
   logic                       load_slot;
+  logic                       load_ended;
   logic [3:0]                 read_word;
   logic                       length_error;
 
@@ -87,6 +90,8 @@ module tone_map_store
   logic [PORTS-1:0]           ivl_valid_q;
   logic [PORTS-1:0]           ivl_change;
   logic [PORT_STREAMS-1:0][1:0] slot_valid_next;
+  logic [PORT_STREAMS-1:0][1:0] slot_ended;
+  logic                       load_ends;
 
   assign beat_in = {tm_last, tm_stream, tm_interval, tm_data};
   assign head_data = beat_entry[0][127:0];
@@ -150,6 +155,7 @@ module tone_map_store
       load_stream <= '0;
       load_interval <= '0;
       load_slot <= 1'b0;
+      load_ended <= 1'b0;
       read_word <= '0;
       sram_ce <= '0;
       sram_we <= 1'b0;
@@ -175,6 +181,15 @@ module tone_map_store
         load_slot <= slot_valid[head_stream][0];
       end else if (pop) begin
         beat_index <= beat_index + 5'd1;
+      end
+
+      // A load whose interval ends before its slot is valid would keep the ended
+      // tag past the change, so its slot is marked for release at the next one.
+      // The mark starts with the first beat, which can wait in the buffer.
+      if (state == IDLE && pop) begin
+        load_ended <= entry_ended[0] | entry_ends[0];
+      end else if (load_ends) begin
+        load_ended <= 1'b1;
       end
 
       // word writes and read-back
@@ -221,6 +236,20 @@ module tone_map_store
       beat_entry[1] <= beat_in;
     end
 
+    // the marks matter only for first beats
+    if (pop && beat_count == 2'd2) begin
+      entry_ended[0] <= entry_ended[1] | entry_ends[1];
+    end else if (kept == 2'd0 && ready_q) begin
+      entry_ended[0] <= 1'b0;
+    end else begin
+      entry_ended[0] <= entry_ended[0] | entry_ends[0];
+    end
+    if (kept == 2'd1 && ready_q) begin
+      entry_ended[1] <= 1'b0;
+    end else begin
+      entry_ended[1] <= entry_ended[1] | entry_ends[1];
+    end
+
     if (rdata_ready) begin
       word <= sram_rdata[load_slot];
     end else if (pop && state != DISCARD) begin
@@ -258,10 +287,15 @@ module tone_map_store
     for (int port = 0; port < PORTS; port++) begin
       ivl_change[port] = ivl_valid_q[port] && ivl_index_q[3*port +: 3] != ivl_current[3*port +: 3];
     end
+    for (int entry = 0; entry < 2; entry++) begin
+      entry_ends[entry] = ivl_change[beat_entry[entry][134:132]]
+                          && beat_entry[entry][130:128] == ivl_current[3*beat_entry[entry][134:132] +: 3];
+    end
+    load_ends = ivl_change[load_stream[3:1]] && load_interval == ivl_current[3*load_stream[3:1] +: 3];
     for (int stream = 0; stream < PORT_STREAMS; stream++) begin
       for (int slot = 0; slot < 2; slot++) begin
         slot_valid_next[stream][slot] = slot_valid[stream][slot];
-        if (ivl_change[stream/2] && slot_tag[stream][slot] == ivl_current[3*(stream/2) +: 3]) begin
+        if (ivl_change[stream/2] && (slot_tag[stream][slot] == ivl_current[3*(stream/2) +: 3] || slot_ended[stream][slot])) begin
           slot_valid_next[stream][slot] = 1'b0;
         end
         if (sum_done && load_stream == 4'(stream)) begin
@@ -303,6 +337,7 @@ module tone_map_store
     if (sum_done) begin
       slot_tag[load_stream][load_slot] <= load_interval;
       slot_total[load_stream][load_slot] <= sum_total;
+      slot_ended[load_stream][load_slot] <= load_ended | load_ends;
     end
   end
 
