@@ -136,6 +136,11 @@ s <= end[j]. A symbol after end[n-1] belongs to interval n-1. The ends must
 rise strictly, because the descriptor gives the bit loader only the interval of
 a frame's first symbol and the symbols at which the next interval begins.
 
+The ends may exceed L-1, and then the last intervals hold no symbol. The
+intervals in use are 0 to m-1, where m is 1 plus the first j below n-1 with
+end[j] >= L-1, or n if there is none. The next interval of j is j+1 while
+j+1 < m, and 0 otherwise.
+
 APB writes go to one shadow table in the register file. A write to ``COMMIT``
 copies the shadow table into the active table of the named port. The copy
 waits until no request is in the unit, so a request never sees half an update,
@@ -161,14 +166,25 @@ number of frame symbols is that symbol's i plus 1. Then
 
 A demand of zero gives a frame of one symbol with no PB.
 
+A port-stream holds two tone maps, so a PB may meet at most two intervals.
+PB k (from 0) fills bits k x C to (k+1) x C - 1 of the frame. It meets the
+interval of the symbol that holds its first bit and of every later symbol
+that the loop visits while the PB is unfilled, a symbol with no bits
+included. A PB that begins exactly at the end of a symbol whose stream 1 has
+no bits also meets that symbol's interval, because the loader looks up the
+empty stream-symbol. Let K be the first PB that would meet a third interval,
+and let symbol s_i be the one that would add it. If K is below the PB count
+given above, the frame is cut before s_i: the PB count is K, the number of
+frame symbols is i, and the pad is the bits of PB K filled before s_i. With
+at most two intervals in use no frame is cut.
+
 A request is rejected, with no descriptor, when its rate is 3
 (``BAD_RATE``), when the port's table is not set up or the start symbol is not
 below L (``NO_TABLE``), when the port's start symbol lies in neither the port's
 current interval nor the next one (``LATE``), or when the port already has two
 frames that the bit loader has not finished (``QUEUE_FULL``), checked in that
-order. A table with an interval count of 0 or 7 counts as not set up. The next
-interval of j is j+1, or 0 after n-1. The current interval and the queue state
-are sampled at edge 2. A rejected request's response carries its status
+order. A table with an interval count of 0 or 7 counts as not set up. The current
+interval and the queue state are sampled at edge 2. A rejected request's response carries its status
 and zeros in the PB count, pad and symbol fields.
 
 Timing

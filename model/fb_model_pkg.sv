@@ -53,6 +53,7 @@ package fb_model_pkg;
     int status;
     int start_interval;
     bit [63:0] interval_step;
+    int interval_count;
   } response_t;
 
   typedef struct {
@@ -224,8 +225,18 @@ package fb_model_pkg;
     return count - 1;
   endfunction
 
+  // intervals up to the first one that reaches symbol L-1; later ones hold no symbol
+  function automatic int used_intervals(input port_table_t table_);
+    int count = legal_intervals(table_.interval_count);
+    int last = (table_.half_cycle & 255) - 1;
+    for (int j = 0; j < count - 1; j++)
+      if ((table_.interval_end[j] & 255) >= last)
+        return j + 1;
+    return count;
+  endfunction
+
   function automatic int next_interval(input int interval, input int interval_count);
-    return interval == legal_intervals(interval_count) - 1 ? 0 : interval + 1;
+    return interval + 1 < legal_intervals(interval_count) ? interval + 1 : 0;
   endfunction
 
   function automatic bit [63:0] pack_request(input request_t r);
@@ -260,6 +271,7 @@ package fb_model_pkg;
     rsp.status = int'(data[49:47]);
     rsp.start_interval = 0;
     rsp.interval_step = 0;
+    rsp.interval_count = 0;
     return rsp;
   endfunction
 
@@ -273,10 +285,19 @@ package fb_model_pkg;
     int rate = int'(data[18:17]);
     int demand = int'(data[26:19]);
     int half_cycle = table_.half_cycle & 255;
+    int used = used_intervals(table_);
+    int coded = CODED_BITS[rate == 3 ? 0 : rate];
     int first_interval;
     int previous;
     int target;
     int fill;
+    int pb_index;
+    int pb_fill;
+    int met[$];
+    bit cut;
+    int cut_count;
+    int cut_pad;
+    int cut_symbols;
 
     rsp.port = int'(data[2:0]);
     rsp.tag = int'(data[34:27]);
@@ -286,6 +307,7 @@ package fb_model_pkg;
     rsp.status = STATUS_OK;
     rsp.start_interval = 0;
     rsp.interval_step = 0;
+    rsp.interval_count = 0;
 
     // admission
     if (rate == 3) begin
@@ -298,7 +320,7 @@ package fb_model_pkg;
     end
     first_interval = symbol_interval(table_, start);
     if (first_interval != current_interval
-        && first_interval != next_interval(current_interval, table_.interval_count)) begin
+        && first_interval != next_interval(current_interval, used)) begin
       rsp.status = STATUS_LATE;
       return rsp;
     end
@@ -310,23 +332,56 @@ package fb_model_pkg;
     // symbol loop
     target = demand_bits(rate, demand);
     fill = 0;
+    pb_index = 0;
+    pb_fill = 0;
+    cut = 0;
     previous = first_interval;
     rsp.start_interval = first_interval;
+    rsp.interval_count = used;
     rsp.symbols = count;
     for (int i = 0; i < count; i++) begin
       int j = symbol_interval(table_, (start + i) % half_cycle);
+      int tail = table_.capacity[1][j] & 'h7fff;
+      int bits = (table_.capacity[0][j] & 'h7fff) + tail;
       if (j != previous)
         rsp.interval_step[i] = 1;
       previous = j;
-      fill += (table_.capacity[0][j] & 'h7fff) + (table_.capacity[1][j] & 'h7fff);
+
+      // intervals met by the pb being filled, the first pb to meet a third cuts the frame
+      if (!(j inside {met})) begin
+        if (met.size() == 2 && !cut) begin
+          cut = 1;
+          cut_count = pb_index;
+          cut_pad = pb_fill;
+          cut_symbols = i;
+        end
+        met.push_back(j);
+      end
+      pb_fill += bits;
+      if (pb_fill >= coded) begin
+        pb_index += pb_fill / coded;
+        pb_fill %= coded;
+        met.delete();
+        if (pb_fill > 0 || tail == 0)
+          met.push_back(j);
+      end
+
+      fill += bits;
       if (fill >= target) begin
         rsp.symbols = i + 1;
         break;
       end
     end
 
-    rsp.pb_count = fill / CODED_BITS[rate] < demand ? fill / CODED_BITS[rate] : demand;
-    rsp.pad_bits = fill - rsp.pb_count * CODED_BITS[rate];
+    rsp.pb_count = fill / coded < demand ? fill / coded : demand;
+    rsp.pad_bits = fill - rsp.pb_count * coded;
+    if (cut && cut_count < rsp.pb_count) begin
+      rsp.pb_count = cut_count;
+      rsp.pad_bits = cut_pad;
+      rsp.symbols = cut_symbols;
+      for (int i = cut_symbols; i < 64; i++)
+        rsp.interval_step[i] = 0;
+    end
     return rsp;
   endfunction
 
@@ -348,6 +403,7 @@ package fb_model_pkg;
                                      input int pb_lengths[$], output flit_t flits[$],
                                      output bit truncated);
     int coded_total = bits.size();
+    int used = frame.interval_count > 0 ? frame.interval_count : interval_count;
     int interval = frame.start_interval;
     int position = 0;
     int pb_index = 0;
@@ -365,7 +421,7 @@ package fb_model_pkg;
 
     for (int i = 0; i < frame.symbols; i++) begin
       if (i > 0 && frame.interval_step[i])
-        interval = next_interval(interval, interval_count);
+        interval = next_interval(interval, used);
 
       for (int stream = 0; stream < 2; stream++) begin
         int room = (interval >= 0 && interval < 6) ? totals[stream][interval] : 0;

@@ -407,6 +407,103 @@ module model_selftest;
           && rsp.interval_step == 64'h4, "early stop clears later interval steps");
   endtask
 
+  // PBs over three interval runs, and tables whose last intervals hold no symbol
+  //
+  // Two intervals, symbols 0 | 1-2, 1,000 and 8,320 bits a symbol, 16/21:
+  // symbols 1, 2, 0, 1 fill 8320, 16640, 17640, 25960. PB 3 runs from bit
+  // 16,380 over intervals 1, 0 and 1, which meets two intervals, so the frame
+  // keeps 4 PBs and a pad of 25960 - 21840 = 4120.
+  //
+  // Three intervals, symbols 0-2 | 3 | 4-8, 8,320, 400 and 8,320 bits: after
+  // symbols 1 to 3 the fill is 17,040, so PB 3 holds 660 bits of intervals 0
+  // and 1, and symbol 4 would give it interval 2. The frame ends at symbol 3
+  // with K = 3 PBs, 3 symbols and a pad of 660. With 200 bits a symbol in
+  // interval 2 and a count of 4, the fill of 17,240 gives only 3 PBs anyway,
+  // so the pad of 860 runs over all 4 symbols.
+  //
+  // Interval 0 of 8,320 bits on stream 0 only: PB 0 ends at the end of its
+  // stream 0, PB 1 then meets interval 0 through the empty stream 1, then
+  // interval 1 (200 bits), and would meet interval 2 at symbol 2. The frame
+  // keeps 1 PB over 2 symbols with a pad of 200.
+  //
+  // Six intervals, ends 3, 6, 8, 12, 15, 19 and L = 6: interval 1 reaches
+  // symbol 5, so two intervals are in use and the interval after 1 is 0.
+  task automatic check_interval_runs();
+    port_table_t t;
+    request_t r;
+    response_t rsp;
+
+    t.half_cycle = 3;
+    t.interval_count = 2;
+    t.interval_end = '{0, 2, 0, 0, 0, 0};
+    t.capacity = '{'{500, 4160, 0, 0, 0, 0}, '{500, 4160, 0, 0, 0, 0}};
+    r = '{port: 1, start_symbol: 1, symbol_count: 4, rate: 1, demand: 4, tag: 9};
+    rsp = frame_request(t, r, 1, 0);
+    check(used_intervals(t) == 2 && rsp.status == 0 && rsp.pb_count == 4 && rsp.symbols == 4
+          && rsp.pad_bits == 4120 && rsp.interval_step == 64'hc && rsp.interval_count == 2,
+          "pb over three runs of two intervals keeps the frame");
+
+    t.half_cycle = 9;
+    t.interval_count = 3;
+    t.interval_end = '{2, 3, 8, 0, 0, 0};
+    t.capacity = '{'{4160, 200, 4160, 0, 0, 0}, '{4160, 200, 4160, 0, 0, 0}};
+    r = '{port: 1, start_symbol: 1, symbol_count: 6, rate: 1, demand: 4, tag: 9};
+    rsp = frame_request(t, r, 0, 0);
+    check(rsp.status == 0 && rsp.pb_count == 3 && rsp.symbols == 3 && rsp.pad_bits == 660
+          && rsp.interval_step == 64'h4 && rsp.interval_count == 3,
+          "pb that would meet a third interval ends the frame");
+
+    t.capacity = '{'{4160, 200, 100, 0, 0, 0}, '{4160, 200, 100, 0, 0, 0}};
+    r.symbol_count = 4;
+    rsp = frame_request(t, r, 0, 0);
+    check(rsp.status == 0 && rsp.pb_count == 3 && rsp.symbols == 4 && rsp.pad_bits == 860,
+          "third interval met only by the pad");
+
+    t.half_cycle = 5;
+    t.interval_end = '{0, 1, 4, 0, 0, 0};
+    t.capacity = '{'{8320, 100, 4160, 0, 0, 0}, '{0, 100, 4160, 0, 0, 0}};
+    r = '{port: 1, start_symbol: 0, symbol_count: 4, rate: 0, demand: 3, tag: 9};
+    rsp = frame_request(t, r, 0, 0);
+    check(rsp.status == 0 && rsp.pb_count == 1 && rsp.symbols == 2 && rsp.pad_bits == 200,
+          "pb after an empty stream 1 meets its symbol");
+
+    t.half_cycle = 6;
+    t.interval_count = 6;
+    t.interval_end = '{3, 6, 8, 12, 15, 19};
+    foreach (t.capacity[s, j])
+      t.capacity[s][j] = 4160;
+    r = '{port: 1, start_symbol: 4, symbol_count: 3, rate: 0, demand: 3, tag: 9};
+    rsp = frame_request(t, r, 0, 0);
+    check(used_intervals(t) == 2 && next_interval(1, used_intervals(t)) == 0 && rsp.status == 0
+          && rsp.pb_count == 3 && rsp.symbols == 3 && rsp.pad_bits == 0 && rsp.start_interval == 1
+          && rsp.interval_step == 64'h4 && rsp.interval_count == 2,
+          "frame wraps from the last interval in use to interval 0");
+    r.start_symbol = 0;
+    rsp = frame_request(t, r, 1, 0);
+    check(rsp.status == 0 && rsp.start_interval == 0, "interval 0 follows the last interval in use");
+    rsp = frame_request(t, r, 5, 0);
+    check(rsp.status == 0, "interval 0 follows an interval that holds no symbol");
+    t.interval_end = '{3, 4, 8, 12, 15, 19};
+    rsp = frame_request(t, r, 1, 0);
+    check(used_intervals(t) == 3 && rsp.status == STATUS_LATE, "interval 2 reaching symbol 5 is in use");
+
+    // pad only over symbols 4, 5 (interval 1) and 0 (interval 0)
+    t.interval_end = '{3, 6, 8, 12, 15, 19};
+    r = '{port: 1, start_symbol: 4, symbol_count: 3, rate: 0, demand: 3, tag: 9};
+    rsp = frame_request(t, r, 0, 0);
+    begin
+      int totals[2][6];
+      bit bits[$];
+      int lengths[$];
+      flit_t flits[$];
+      bit truncated;
+      totals = '{'{100, 50, 7, 7, 7, 7}, '{100, 50, 7, 7, 7, 7}};
+      load_frame(rsp, 6, totals, bits, lengths, flits, truncated);
+      check(shape(flits) == "50:0:11 50:1:11 50:0:11 50:1:11 64:0:10 36:0:01 64:1:10 36:1:01"
+            && !truncated, {"frame loads symbol 0 from interval 0, got ", shape(flits)});
+    end
+  endtask
+
   task automatic check_fields();
     request_t r;
     response_t rsp;
@@ -514,6 +611,7 @@ module model_selftest;
     check_circulation();
     check_interleaver();
     check_capacity();
+    check_interval_runs();
     check_fields();
     check_tone_map();
     check_load_frame();

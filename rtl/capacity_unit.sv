@@ -216,22 +216,45 @@ module capacity_unit
 
   // both streams of each interval, summed once per request
   logic [INTERVALS-1:0][15:0] interval_bits;
+  logic [INTERVALS-1:0]       interval_tail_empty;
 
   always_ff @(posedge clk) begin
     if (busy && step == STEP_SELECT) begin
       for (int j = 0; j < INTERVALS; j++) begin
         interval_bits[j] <= {1'b0, port_capacity[0][j]} + {1'b0, port_capacity[1][j]};
+        interval_tail_empty[j] <= port_capacity[1][j] == 15'd0;
       end
+    end
+  end
+
+  // intervals in use, up to the first one that reaches the last symbol
+  logic [2:0] used_count_next;
+  logic [2:0] used_count;
+
+  always_comb begin
+    used_count_next = interval_count;
+    for (int j = INTERVALS - 2; j >= 0; j--) begin
+      if (j + 1 < int'(interval_count) && {1'b0, interval_end[j]} + 9'd1 >= {1'b0, half_cycle}) begin
+        used_count_next = 3'(j + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (busy && step == STEP_SELECT) begin
+      used_count <= used_count_next;
     end
   end
 
   // capacity of the symbol
   logic [15:0] symbol_bits;
   logic [2:0]  symbol_bits_interval;
+  logic        symbol_tail_empty;
 
   always_ff @(posedge clk) begin
     symbol_bits <= pick_interval(interval_bits, interval);
     symbol_bits_interval <= interval;
+    symbol_tail_empty <= interval_tail_empty[(interval > 3'd5) ? 3'd5 : interval];
   end
 
   // demand in bits
@@ -258,7 +281,7 @@ module capacity_unit
   logic [2:0] frame_interval_count;
 
   assign current_interval = ivl_current[3 * request_port +: 3];
-  assign next_interval = (current_interval == interval_count - 3'd1) ? 3'd0 : current_interval + 3'd1;
+  assign next_interval = ({1'b0, current_interval} + 4'd1 >= {1'b0, used_count}) ? 3'd0 : current_interval + 3'd1;
   assign late = (interval != current_interval) && (interval != next_interval);
 
   always_ff @(posedge clk) begin
@@ -286,7 +309,7 @@ module capacity_unit
         status <= STATUS_OK;
       end
       start_interval <= interval;
-      frame_interval_count <= interval_count;
+      frame_interval_count <= used_count;
     end
   end
 
@@ -338,8 +361,12 @@ module capacity_unit
   logic        take_sum;
   logic [1:0]  quotient_high;
   logic [15:0] rest_high;
+  logic [2:0]  divide_interval;
+  logic        divide_tail_empty;
   logic [3:0]  symbol_quotient;
   logic [13:0] symbol_rest;
+  logic [2:0]  sum_interval;
+  logic        sum_tail_empty;
 
   // verilator lint_off UNUSEDSIGNAL
   // only the sign and the low bits of a difference are used
@@ -372,6 +399,8 @@ module capacity_unit
       quotient_high <= 2'd0;
       rest_high <= symbol_bits;
     end
+    divide_interval <= symbol_bits_interval;
+    divide_tail_empty <= symbol_tail_empty;
   end
 
   always_ff @(posedge clk) begin
@@ -388,6 +417,8 @@ module capacity_unit
       symbol_quotient <= {quotient_high, 2'd0};
       symbol_rest <= rest_high[13:0];
     end
+    sum_interval <= divide_interval;
+    sum_tail_empty <= divide_tail_empty;
   end
 
   always_ff @(posedge clk) begin
@@ -425,6 +456,67 @@ module capacity_unit
     end
   end
 
+  // intervals met by the PB being filled
+  // A PB that begins exactly at a symbol end meets nothing of that symbol,
+  // unless its stream 1 is empty, since the loader still looks that
+  // stream-symbol up. The remainder is known a cycle late, so met_pending
+  // holds the choice until then.
+  logic [1:0] met_count;
+  logic [2:0] met_first;
+  logic [2:0] met_second;
+  logic       met_pending;
+  logic [1:0] met_base;
+  logic       met_hit;
+  logic       met_third;
+  logic       pb_ends;
+  logic [6:0] sum_index;
+
+  // first PB that would meet a third interval
+  logic       cut_valid;
+  logic [7:0] cut_count;
+  logic [13:0] cut_pad;
+  logic [6:0] cut_symbols;
+
+  assign met_base = (met_pending && remainder == 14'd0) ? 2'd0 : met_count;
+  assign met_hit = (met_base != 2'd0 && met_first == sum_interval)
+                || (met_base == 2'd2 && met_second == sum_interval);
+  assign met_third = met_base == 2'd2 && !met_hit;
+  assign pb_ends = symbol_quotient != 4'd0 || !remainder_over[14];
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      met_count <= '0;
+      met_pending <= 1'b0;
+      sum_index <= '0;
+      cut_valid <= 1'b0;
+    end else if (take_sum) begin
+      sum_index <= sum_index + 7'd1;
+      if (met_third && !cut_valid) begin
+        cut_valid <= 1'b1;
+        cut_count <= quotient[7:0];
+        cut_pad <= remainder;
+        cut_symbols <= sum_index;
+      end
+
+      if (pb_ends) begin
+        met_count <= 2'd1;
+        met_first <= sum_interval;
+        met_pending <= !sum_tail_empty;
+      end else begin
+        met_pending <= 1'b0;
+        if (met_base == 2'd0) begin
+          met_count <= 2'd1;
+          met_first <= sum_interval;
+        end else if (met_base == 2'd1 && !met_hit) begin
+          met_count <= 2'd2;
+          met_second <= sum_interval;
+        end else begin
+          met_count <= met_base;
+        end
+      end
+    end
+  end
+
   // fill beyond the demand, needed only below 2^16, so 21 bits wrap safely
   logic [20:0] excess;
 
@@ -434,11 +526,13 @@ module capacity_unit
 
   // response and descriptor
   logic       enough;
+  logic       cut_taken;
   logic [7:0] result_count;
   logic [20:0] result_pad;
   logic [6:0] result_symbols;
 
   assign enough = quotient >= {1'b0, request_demand};
+  assign cut_taken = cut_valid && {1'b0, cut_count} < quotient;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -456,9 +550,15 @@ module capacity_unit
         desc_valid <= status == STATUS_OK;
         event_req_rejected <= status != STATUS_OK;
         if (status == STATUS_OK) begin
-          result_count <= enough ? request_demand : quotient[7:0];
-          result_pad <= enough ? excess[20:0] : {7'd0, remainder};
-          result_symbols <= symbol_count;
+          if (cut_taken) begin
+            result_count <= cut_count;
+            result_pad <= {7'd0, cut_pad};
+            result_symbols <= cut_symbols;
+          end else begin
+            result_count <= enough ? request_demand : quotient[7:0];
+            result_pad <= enough ? excess[20:0] : {7'd0, remainder};
+            result_symbols <= symbol_count;
+          end
         end else begin
           result_count <= '0;
           result_pad <= '0;
