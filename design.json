@@ -70,7 +70,9 @@
       "+test=reset_segment",
       "+test=reset_apb_write",
       "+test=reset_credits",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=three_runs",
+      "+test=empty_intervals"
     ]
   },
   "spec": "doc/spec.rst",

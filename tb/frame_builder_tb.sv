@@ -2757,6 +2757,162 @@ module frame_builder_tb;
     check_status("after the APB reset");
   endtask
 
+  // frames across several interval runs
+
+  task automatic send_port_maps(input int port, input int interval, input int bits);
+    for (int s = 0; s < 2; s++)
+      send_map(make_map(2 * port + s, interval, 10, bits / 10, 0));
+  endtask
+
+  task automatic plan_port_maps(input int port, input int interval, input int bits);
+    for (int s = 0; s < 2; s++)
+      plan_map(make_map(2 * port + s, interval, 10, bits / 10, 0));
+  endtask
+
+  // the MAC loads a map as soon as its port-stream has a free slot
+  task automatic load_when_free(input int port, input int interval, input int bits);
+    int waited = 0;
+    while (tm_slot_free[2 * port +: 2] != 2'b11 && waited < 20000) begin
+      step();
+      waited++;
+    end
+    if (tm_slot_free[2 * port +: 2] != 2'b11)
+      fail($sformatf("port %0d: no free tone-map slot for interval %0d", port, interval));
+    send_port_maps(port, interval, bits);
+    wait_maps();
+  endtask
+
+  // a port is still once it has nothing left to send or no flit for the given cycles
+  task automatic wait_port_still(input int port, input int quiet);
+    int sent = flits_received[port];
+    int idle = 0;
+    while (idle < quiet && (outstanding(port) > 0 || expected[port].size() > 0)) begin
+      step();
+      if (flits_received[port] != sent) begin
+        sent = flits_received[port];
+        idle = 0;
+      end else begin
+        idle++;
+      end
+    end
+  endtask
+
+  function automatic port_table_t interval_table(input int half_cycle, input int interval_count,
+                                                 input int ends[6], input int bits[6]);
+    port_table_t t = '{default: 0};
+    t.half_cycle = half_cycle;
+    t.interval_count = interval_count;
+    for (int j = 0; j < 6; j++) begin
+      t.interval_end[j] = ends[j];
+      t.capacity[0][j] = bits[j];
+      t.capacity[1][j] = bits[j];
+    end
+    return t;
+  endfunction
+
+  function automatic void check_counts(input string where, input int pb_count, input int symbols, input int pad_bits);
+    response_t r = unpack_response(rsp_held);
+    if (r.status != STATUS_OK || r.pb_count != pb_count || r.symbols != symbols
+        || (pad_bits >= 0 && r.pad_bits != pad_bits))
+      fail($sformatf("%s: response %s, expected %0d PBs, %0d symbols, pad %0d", where, response_text(r),
+                     pb_count, symbols, pad_bits));
+  endfunction
+
+  // port 1 has a PB over intervals 1, 0 and 1, port 2 one over intervals 0, 1 and 2
+  task automatic test_three_runs();
+    port_table_t t;
+    int moves[4] = '{1, 2, 0, 1};
+
+    mapper_depth[1] = 600;
+    power_up();
+
+    // two intervals, the first of one symbol at 500 bits a stream
+    t = interval_table(3, 2, '{0, 2, 0, 0, 0, 0}, '{500, 4160, 0, 0, 0, 0});
+    set_table(1, t);
+    set_interval(1, 1);
+    send_port_maps(1, 0, 500);
+    send_port_maps(1, 1, 4160);
+    wait_maps();
+    send_good(1, 4);
+    send_request(1, 1, 4, 1, 4);
+    wait_requests();
+    check_counts("two intervals", 4, 4, 4120);
+    wait_frames(8'h02, 15000);
+
+    // the port is served again
+    send_good(1, 1);
+    send_request(1, 1, 1, 1, 1);
+    wait_requests();
+    wait_frames(8'h02, 15000);
+    check_status("after the frame over intervals 1, 0 and 1");
+
+    // three intervals, the middle one a single symbol of 200 bits a stream
+    t = interval_table(9, 3, '{2, 3, 8, 0, 0, 0}, '{4160, 200, 4160, 0, 0, 0});
+    set_table(2, t);
+    send_port_maps(2, 0, 4160);
+    send_port_maps(2, 1, 200);
+    plan_port_maps(2, 2, 4160);
+    wait_maps();
+    send_request(2, 1, 6, 1, 4);
+    wait_requests();
+    send_good(2, unpack_response(rsp_held).pb_count);
+
+    // each index change waits until the frame stands still, so no map it still needs is released
+    foreach (moves[k]) begin
+      wait_port_still(2, 3000);
+      set_interval(2, moves[k]);
+      load_when_free(2, next_interval(moves[k], 3), moves[k] == 0 ? 200 : 4160);
+    end
+    wait_frames(8'h04, 15000);
+    clear_status(9'h040);
+    check_status("after the frame over intervals 0, 1 and 2");
+  endtask
+
+  // six intervals, of which 2 to 5 hold no symbol of a half cycle of six
+  task automatic test_empty_intervals();
+    port_table_t t;
+    response_t r;
+    int first_flit;
+
+    power_up();
+
+    // a frame over symbols 4, 5 and 0 on port 3, then the same with two intervals on port 4
+    for (int p = 3; p < 5; p++) begin
+      t = interval_table(6, p == 3 ? 6 : 2, '{3, 6, 8, 12, 15, 19}, '{6{4160}});
+      set_table(p, t);
+      send_port_maps(p, 0, 4160);
+      send_port_maps(p, 1, 4160);
+      wait_maps();
+      send_good(p, 3);
+      first_flit = flits_received[p];
+      send_request(p, 4, 3, 0, 3);
+      wait_requests();
+      check_counts($sformatf("%0d intervals", t.interval_count), 3, 3, 0);
+      wait_frames(8'h01 << p, 15000);
+
+      // each PB fills one symbol, 65 flits a stream
+      if (flits_received[p] - first_flit != 3 * 2 * 65)
+        fail($sformatf("port %0d: %0d flits in a frame of three whole symbols, expected %0d", p,
+                       flits_received[p] - first_flit, 3 * 2 * 65));
+    end
+
+    // at interval 1 the next interval is 0
+    t = interval_table(6, 6, '{3, 6, 8, 12, 15, 19}, '{6{4160}});
+    set_table(5, t);
+    send_port_maps(5, 1, 4160);
+    wait_maps();
+    set_interval(5, 1);
+    load_when_free(5, 0, 4160);
+    send_good(5, 1);
+    send_request(5, 0, 2, 0, 1);
+    wait_requests();
+    r = unpack_response(rsp_held);
+    if (r.status == STATUS_LATE)
+      fail("port 5: a request for symbol 0 at interval 1 was LATE");
+    wait_frames(8'h20, 15000);
+    check_status("after the frames over empty intervals");
+  endtask
+
   initial begin
     for (int p = 0; p < PORTS; p++) begin
       ivl_now[p] = 0;
@@ -2769,6 +2925,7 @@ module frame_builder_tb;
     case (test_name)
       "power_up": watchdog_us = 200.0;
       "workload", "tables", "reset_credits": watchdog_us = 600.0;
+      "three_runs", "empty_intervals": watchdog_us = 100.0;
       default: watchdog_us = 400.0;
     endcase
   end
@@ -2794,6 +2951,8 @@ module frame_builder_tb;
       "reset_apb_write": test_reset_apb_write();
       "reset_credits": test_reset_credits();
       "reset_apb": test_reset_apb();
+      "three_runs": test_three_runs();
+      "empty_intervals": test_empty_intervals();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     apb_wait();
