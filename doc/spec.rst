@@ -356,14 +356,18 @@ one of these holds:
   whose maps are loaded.
 
 The reach is worked out from the place where the frame's loading stands,
-which moves at the end of each PB. The bits of the port's PBs in the lanes
-and of the new PB (C each) must fit in the bits left in the frame's current
-interval, whose maps must be loaded unless no stream-symbol of it is left,
-or else, with the maps of the next interval loaded, in the bits left in both
-intervals. A frame that ends within those intervals needs no more. The bits
-left are the slot totals of the stream-symbols that the frame has left in
-each interval. The loader works the reach out for one port a cycle, so a
-port's opening follows a change of its state by up to twelve cycles.
+which moves at the end of each PB. A place at the end of a symbol, with
+symbols of the frame after it, is taken as the start of the next symbol. The
+frame's stream-symbols from the place on form runs, each in one interval.
+The maps of the first run's interval must be loaded, and the bits of the
+port's PBs in the lanes and of the new PB (C each) must fit in the bits left
+in the first run, or else, with the maps of the second run's interval
+loaded, in the first two runs. A frame that ends within those runs needs no
+more. With at most two intervals in use, those two maps cover every run, so
+the bits need not fit. The bits left are the slot totals of the
+stream-symbols of each run. The loader works the reach out for one port a
+cycle, so a port's opening follows a change of its state by up to twelve
+cycles.
 
 The loader reserves R credits for each PB of p at its dispatch and releases
 them when it has taken the PB's last beat. A PB of C coded bits meets at most
@@ -395,25 +399,31 @@ always belong to its current frame and always have their credits.
 Late maps and dropped frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame waits for a map when its next PB needs a map of the frame's current
-interval, or of the next interval where that is the port's current or next
-interval, and the map is not loaded, or when its pad reaches a stream-symbol
-without a map. The event ``frame_late`` is raised when such a wait begins,
-once for each wait. A PB that would reach an interval beyond the port's next
-one waits in the same way, but that wait is not late: it ends when the
-port's index has moved on and the map is loaded. Nothing shared is held while
-a frame waits. Its PBs stay in its port's stager slots and the loader does
-other work. The wait ends when the maps are loaded. A late frame is dropped
-instead when its port's interval index changes for the second time during the
-wait, or after 255 to 256 periods of 65,536 cycles (16,711,680 to 16,777,216
-cycles) of waiting, so that no frame waits for ever for a map that does not
-come.
+A frame waits for a map when its next PB needs a map that is not loaded,
+either of the interval in which the frame's loading place lies or of a later
+run whose interval is the port's current or next interval, or when its pad
+reaches a stream-symbol without a map. With three or more intervals in use, a
+PB that needs a third run while the maps of the first two are loaded and no
+PB of its port is in a lane can never be loaded, and it waits in the same
+way. The capacity unit counts no such PB, so this happens only with map
+totals unlike the capacities. The event ``frame_late`` is raised when such a
+wait begins, once for each wait. Nothing shared is held while a frame waits.
+Its PBs stay in its port's stager slots and the loader does other work. The
+wait ends when the maps are loaded. A late frame is dropped instead when its
+port's interval index changes for the second time during the wait, or after
+255 to 256 periods of 65,536 cycles (16,711,680 to 16,777,216 cycles) of
+waiting, so that no frame waits for ever for a map that does not come.
+
+A PB that needs the map of an interval beyond the port's next one, or a third
+run behind PBs of its port in the lanes, waits as well but is not late. That
+wait ends when the map is loaded, or when the lanes' PBs have been loaded and
+the place has moved on.
 
 A map released by an interval change after a PB's dispatch can leave a PB in
 the loader at a stream-symbol without a map. The loader does not wait there:
-the frame is dropped at once. With two intervals, a frame that runs from the
-next interval into the following half cycle reaches the current interval
-again. Its map counts for those symbols, and if the index changes while such
+the frame is dropped at once. With two intervals in use, a frame that runs
+from the next interval into the following half cycle reaches the current
+interval again. Its map counts for those symbols, and if the index changes while such
 a PB is in a lane, the frame is dropped (Design review, row 46).
 
 A dropped frame sends no more bits. Its port's PBs still in the lanes, and

@@ -120,6 +120,8 @@ module frame_loader
 
   // reach of each port's next PB
   logic [PORTS-1:0][2:0]        interval_after;
+  logic [PORTS-1:0][2:0]        interval_later;
+  logic [PORTS-1:0]             symbol_done;
   logic [PORTS-1:0]             reach_ok;
   logic [PORTS-1:0]             reach_late;
   logic [PORTS-1:0]             reach_stale;
@@ -209,6 +211,8 @@ module frame_loader
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       interval_after[port] = (interval[port] + 3'd1 == interval_count[port]) ? 3'd0 : interval[port] + 3'd1;
+      interval_later[port] = (interval_after[port] + 3'd1 == interval_count[port]) ? 3'd0
+                           : interval_after[port] + 3'd1;
       pad_interval[port] = (fresh[port] || !stream[port] || !step[port][0]) ? interval[port] : interval_after[port];
       pad_stream[port] = fresh[port] ? stream[port] : !stream[port];
       pad_map[port] = (slot_valid[2 * port + int'(pad_stream[port])][0]
@@ -216,6 +220,7 @@ module frame_loader
                     || (slot_valid[2 * port + int'(pad_stream[port])][1]
                        && slot_tag[2 * port + int'(pad_stream[port])][1] == pad_interval[port]);
       at_end[port] = !fresh[port] && stream[port] && syms_after[port] == 6'd0;
+      symbol_done[port] = !fresh[port] && stream[port] && ss_left[port] == 14'd0 && syms_after[port] != 6'd0;
       truncating[port] = at_end[port] && ss_left[port] == 14'd0 && pbs_left[port] != 8'd0;
     end
   end
@@ -627,11 +632,13 @@ module frame_loader
     end
   end
 
-  // Reach of each port's next PB, worked out for one port a cycle in six
-  // stages. A PB may be dispatched when the bits of the port's PBs in the
-  // lanes and its own fit in intervals whose maps are loaded. Waiting for
-  // the map of an interval beyond the port's next one is not late.
+  // reach of each port's next PB, one port a cycle
+  // A place at the end of a symbol is scanned from the start of the next
+  // one, so that the run it ends is not counted as the first of two. A run
+  // so reached is not late while its interval lies beyond the port's next.
   logic [2:0]                   scan_port;
+  logic                         scan_skip;
+  logic                         scan_turn;
   logic [62:0]                  scan_step;
   logic [62:0]                  scan_rest;
   logic                         scan_has1;
@@ -647,6 +654,7 @@ module frame_loader
   logic [2:0]                   s0_after;
   logic [2:0]                   s0_current;
   logic [2:0]                   s0_count;
+  logic                         s0_turn;
   logic                         s0_stream;
   logic                         s0_fresh;
   logic [13:0]                  s0_ss_left;
@@ -659,6 +667,9 @@ module frame_loader
   logic [2:0]                   s1_after;
   logic [2:0]                   s1_current;
   logic [2:0]                   s1_count;
+  logic [2:0]                   s1_current_after;
+  logic                         s1_turn;
+  logic                         s1_few_intervals;
   logic                         s1_stream;
   logic                         s1_fresh;
   logic [13:0]                  s1_ss_left;
@@ -683,7 +694,9 @@ module frame_loader
   logic [14:0]                  s2_after_sum;
   logic                         s2_here_loaded;
   logic                         s2_after_loaded;
+  logic                         s2_here_due;
   logic                         s2_after_due;
+  logic                         s2_few_intervals;
   logic [1:0]                   s2_rate;
   logic [3:0]                   s2_inflight;
 
@@ -692,7 +705,10 @@ module frame_loader
   logic                         s3_here_needed;
   logic                         s3_here_loaded;
   logic                         s3_after_loaded;
+  logic                         s3_here_due;
   logic                         s3_after_due;
+  logic                         s3_few_intervals;
+  logic                         s3_alone;
   logic                         s3_has1;
   logic                         s3_has2;
   logic [14:0]                  s3_left;
@@ -718,6 +734,9 @@ module frame_loader
                         || (dispatch_valid && dispatch_port == 3'(port));
     end
   end
+
+  assign scan_skip = symbol_done[scan_port];
+  assign scan_turn = scan_skip && step[scan_port][0];
 
   // symbols left in the current interval and in the next one
   assign scan_step = s0_step;
@@ -752,14 +771,15 @@ module frame_loader
 
   always_ff @(posedge clk) begin
     s0_port <= scan_port;
-    s0_step <= step[scan_port];
-    s0_syms_after <= syms_after[scan_port];
-    s0_interval <= interval[scan_port];
-    s0_after <= interval_after[scan_port];
+    s0_step <= scan_skip ? step[scan_port] >> 1 : step[scan_port];
+    s0_syms_after <= scan_skip ? syms_after[scan_port] - 6'd1 : syms_after[scan_port];
+    s0_interval <= scan_turn ? interval_after[scan_port] : interval[scan_port];
+    s0_after <= scan_turn ? interval_later[scan_port] : interval_after[scan_port];
     s0_current <= ivl_current[3 * scan_port +: 3];
     s0_count <= interval_count[scan_port];
-    s0_stream <= stream[scan_port];
-    s0_fresh <= fresh[scan_port];
+    s0_turn <= scan_turn;
+    s0_stream <= stream[scan_port] && !scan_skip;
+    s0_fresh <= fresh[scan_port] || scan_skip;
     s0_ss_left <= ss_left[scan_port];
     s0_rate <= rate[scan_port];
     s0_inflight <= reserved_pbs[scan_port];
@@ -771,6 +791,8 @@ module frame_loader
     s1_after <= s0_after;
     s1_current <= s0_current;
     s1_count <= s0_count;
+    s1_turn <= s0_turn;
+    s1_few_intervals <= s0_count <= 3'd2;
     s1_stream <= s0_stream;
     s1_fresh <= s0_fresh;
     s1_ss_left <= s0_ss_left;
@@ -781,6 +803,8 @@ module frame_loader
     s1_rate <= s0_rate;
     s1_inflight <= s0_inflight;
   end
+
+  assign s1_current_after = ({1'b0, s1_current} + 4'd1 >= {1'b0, s1_count}) ? 3'd0 : s1_current + 3'd1;
 
   // map totals of both intervals
   always_comb begin
@@ -817,8 +841,9 @@ module frame_loader
     s2_inflight <= s1_inflight;
     s2_here_loaded <= |s1_here_hit[0] && |s1_here_hit[1];
     s2_after_loaded <= |s1_after_hit[0] && |s1_after_hit[1];
-    s2_after_due <= s1_after == s1_current
-                 || s1_after == ((s1_current + 3'd1 == s1_count) ? 3'd0 : s1_current + 3'd1);
+    s2_here_due <= !s1_turn || s1_interval == s1_current || s1_interval == s1_current_after;
+    s2_after_due <= s1_after == s1_current || s1_after == s1_current_after;
+    s2_few_intervals <= s1_few_intervals;
     for (int s = 0; s < STREAMS; s++) begin
       s2_here_total[s] <= s1_here_total[s];
     end
@@ -847,7 +872,10 @@ module frame_loader
     s3_here_needed <= s2_fresh || !s2_stream || s2_ss_left != 14'd0 || s2_n1 != 6'd0 || !s2_has1;
     s3_here_loaded <= s2_here_loaded;
     s3_after_loaded <= s2_after_loaded;
+    s3_here_due <= s2_here_due;
     s3_after_due <= s2_after_due;
+    s3_few_intervals <= s2_few_intervals;
+    s3_alone <= s2_inflight == 4'd0;
     s3_has1 <= s2_has1;
     s3_has2 <= s2_has2;
     s3_left <= s2_left;
@@ -861,10 +889,17 @@ module frame_loader
 
   assign s3_fits_here = {3'd0, s3_need} <= s3_bits_here;
   assign s3_fits_both = {4'd0, s3_need} <= s3_bits_both;
+  // With two intervals in use a third run is the first one again. With more,
+  // a PB with none of its port in the lanes that needs a third run, both
+  // maps loaded, can never be loaded, so its wait is late. Only map totals
+  // unlike the capacities lead there.
   assign s3_ok = (!s3_here_needed || s3_here_loaded)
-               && (!s3_has1 || s3_fits_here || (s3_after_loaded && (!s3_has2 || s3_fits_both)));
-  assign s3_late = (s3_here_needed && !s3_here_loaded)
-                 || (s3_has1 && !s3_fits_here && !s3_after_loaded && s3_after_due);
+               && (!s3_has1 || s3_fits_here
+                   || (s3_after_loaded && (!s3_has2 || s3_few_intervals || s3_fits_both)));
+  assign s3_late = (s3_here_needed && !s3_here_loaded && s3_here_due)
+                 || (s3_has1 && !s3_fits_here && !s3_after_loaded && s3_after_due)
+                 || (s3_here_loaded && s3_after_loaded && s3_has2 && !s3_few_intervals
+                     && !s3_fits_both && s3_alone);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
