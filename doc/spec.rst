@@ -166,26 +166,27 @@ number of frame symbols is that symbol's i plus 1. Then
 
 A demand of zero gives a frame of one symbol with no PB.
 
-A port-stream holds two tone maps, so a PB may meet at most two intervals.
-PB k (from 0) fills bits k x C to (k+1) x C - 1 of the frame. It meets the
-interval of the symbol that holds its first bit and of every later symbol
-that the loop visits while the PB is unfilled, a symbol with no bits
-included. A PB that begins exactly at the end of a symbol whose stream 1 has
-no bits also meets that symbol's interval, because the loader looks up the
-empty stream-symbol. Let K be the first PB that would meet a third interval,
-and let symbol s_i be the one that would add it. If K is below the PB count
-given above, the frame is cut before s_i: the PB count is K, the number of
-frame symbols is i, and the pad is the bits of PB K filled before s_i. With
-at most two intervals in use no frame is cut.
+A port-stream holds two tone maps, so a PB may meet at most two intervals. PB
+k (from 0) fills bits k x C to (k+1) x C - 1 of the frame. It meets the
+interval of every symbol that the loop visits from the one where PB k-1 ends
+(the first symbol for PB 0) to the one where PB k is filled, symbols with no
+bits included. Where PB k-1 ends exactly at the end of a symbol, that symbol
+counts for PB k only when its stream 1 has no bits, because the loader then
+looks up the empty stream-symbol. Let K be the first PB that would meet a
+third interval, and let symbol s_i be the one that would add it. If K is below
+the PB count given above, the frame is cut before s_i: the PB count is K, the
+number of frame symbols is i, and the pad is the bits of PB K filled before
+s_i. With at most two intervals in use no frame is cut.
 
-A request is rejected, with no descriptor, when its rate is 3
-(``BAD_RATE``), when the port's table is not set up or the start symbol is not
-below L (``NO_TABLE``), when the port's start symbol lies in neither the port's
+A request is rejected, with no descriptor, when its rate is 3 (``BAD_RATE``),
+when the port's table is not set up or the start symbol is not below L
+(``NO_TABLE``), when the port's start symbol lies in neither the port's
 current interval nor the next one (``LATE``), or when the port already has two
 frames that the bit loader has not finished (``QUEUE_FULL``), checked in that
-order. A table with an interval count of 0 or 7 counts as not set up. The current
-interval and the queue state are sampled at edge 2. A rejected request's response carries its status
-and zeros in the PB count, pad and symbol fields.
+order. A table with an interval count of 0 or 7 counts as not set up. The
+current interval and the queue state are sampled at edge 2. A rejected
+request's response carries its status and zeros in the PB count, pad and
+symbol fields.
 
 Timing
 ~~~~~~
@@ -423,8 +424,8 @@ A map released by an interval change after a PB's dispatch can leave a PB in
 the loader at a stream-symbol without a map. The loader does not wait there:
 the frame is dropped at once. With two intervals in use, a frame that runs
 from the next interval into the following half cycle reaches the current
-interval again. Its map counts for those symbols, and if the index changes while such
-a PB is in a lane, the frame is dropped (Design review, row 46).
+interval again. Its map counts for those symbols, and if the index changes
+while such a PB is in a lane, the frame is dropped (Design review, row 46).
 
 A dropped frame sends no more bits. Its port's PBs still in the lanes, and
 the PBs of the frame still to come, are dispatched without the conditions
