@@ -2857,9 +2857,10 @@ module frame_builder_tb;
     wait_requests();
     send_good(2, unpack_response(rsp_held).pb_count);
 
-    // each index change waits until the frame stands still, so no map it still needs is released
+    // Each index change waits until the port has sent nothing for 6,000 cycles, longer than a PB
+    // takes from dispatch to its first flit, so no map that the frame still needs is released.
     foreach (moves[k]) begin
-      wait_port_still(2, 3000);
+      wait_port_still(2, 6000);
       set_interval(2, moves[k]);
       load_when_free(2, next_interval(moves[k], 3), moves[k] == 0 ? 200 : 4160);
     end
