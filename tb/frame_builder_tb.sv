@@ -2812,8 +2812,7 @@ module frame_builder_tb;
 
   function automatic void check_counts(input string where, input int pb_count, input int symbols, input int pad_bits);
     response_t r = unpack_response(rsp_held);
-    if (r.status != STATUS_OK || r.pb_count != pb_count || r.symbols != symbols
-        || (pad_bits >= 0 && r.pad_bits != pad_bits))
+    if (r.status != STATUS_OK || r.pb_count != pb_count || r.symbols != symbols || r.pad_bits != pad_bits)
       fail($sformatf("%s: response %s, expected %0d PBs, %0d symbols, pad %0d", where, response_text(r),
                      pb_count, symbols, pad_bits));
   endfunction
