@@ -2812,8 +2812,7 @@ module frame_builder_tb;
 
   function automatic void check_counts(input string where, input int pb_count, input int symbols, input int pad_bits);
     response_t r = unpack_response(rsp_held);
-    if (r.status != STATUS_OK || r.pb_count != pb_count || r.symbols != symbols
-        || (pad_bits >= 0 && r.pad_bits != pad_bits))
+    if (r.status != STATUS_OK || r.pb_count != pb_count || r.symbols != symbols || r.pad_bits != pad_bits)
       fail($sformatf("%s: response %s, expected %0d PBs, %0d symbols, pad %0d", where, response_text(r),
                      pb_count, symbols, pad_bits));
   endfunction
@@ -2857,9 +2856,10 @@ module frame_builder_tb;
     wait_requests();
     send_good(2, unpack_response(rsp_held).pb_count);
 
-    // each index change waits until the frame stands still, so no map it still needs is released
+    // Each index change waits until the port has sent nothing for 6,000 cycles, longer than a PB
+    // takes from dispatch to its first flit, so no map that the frame still needs is released.
     foreach (moves[k]) begin
-      wait_port_still(2, 3000);
+      wait_port_still(2, 6000);
       set_interval(2, moves[k]);
       load_when_free(2, next_interval(moves[k], 3), moves[k] == 0 ? 200 : 4160);
     end
