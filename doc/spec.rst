@@ -137,6 +137,11 @@ s <= end[j]. A symbol after end[n-1] belongs to interval n-1. The ends must
 rise strictly, because the descriptor gives the bit loader only the interval of
 a frame's first symbol and the symbols at which the next interval begins.
 
+The ends may exceed L-1, and then the last intervals hold no symbol. The
+intervals in use are 0 to m-1, where m is 1 plus the first j below n-1 with
+end[j] >= L-1, or n if there is none. The next interval of j is j+1 while
+j+1 < m, and 0 otherwise.
+
 APB writes go to one shadow table in the register file. A write to ``COMMIT``
 copies the shadow table into the active table of the named port. The copy
 waits until no request is in the unit, so a request never sees half an update,
@@ -162,15 +167,27 @@ number of frame symbols is that symbol's i plus 1. Then
 
 A demand of zero gives a frame of one symbol with no PB.
 
-A request is rejected, with no descriptor, when its rate is 3
-(``BAD_RATE``), when the port's table is not set up or the start symbol is not
-below L (``NO_TABLE``), when the port's start symbol lies in neither the port's
+A port-stream holds two tone maps, so a PB may meet at most two intervals. PB
+k (from 0) fills bits k x C to (k+1) x C - 1 of the frame. It meets the
+interval of every symbol that the loop visits from the one where PB k-1 ends
+(the first symbol for PB 0) to the one where PB k is filled, symbols with no
+bits included. Where PB k-1 ends exactly at the end of a symbol, that symbol
+counts for PB k only when its stream 1 has no bits, because the loader then
+looks up the empty stream-symbol. Let K be the first PB that would meet a
+third interval, and let symbol s_i be the one that would add it. If K is below
+the PB count given above, the frame is cut before s_i: the PB count is K, the
+number of frame symbols is i, and the pad is the bits of PB K filled before
+s_i. With at most two intervals in use no frame is cut.
+
+A request is rejected, with no descriptor, when its rate is 3 (``BAD_RATE``),
+when the port's table is not set up or the start symbol is not below L
+(``NO_TABLE``), when the port's start symbol lies in neither the port's
 current interval nor the next one (``LATE``), or when the port already has two
 frames that the bit loader has not finished (``QUEUE_FULL``), checked in that
-order. A table with an interval count of 0 or 7 counts as not set up. The next
-interval of j is j+1, or 0 after n-1. The current interval and the queue state
-are sampled at edge 2. A rejected request's response carries its status
-and zeros in the PB count, pad and symbol fields.
+order. A table with an interval count of 0 or 7 counts as not set up. The
+current interval and the queue state are sampled at edge 2. A rejected
+request's response carries its status and zeros in the PB count, pad and
+symbol fields.
 
 Timing
 ~~~~~~
@@ -345,14 +362,18 @@ one of these holds:
   whose maps are loaded.
 
 The reach is worked out from the place where the frame's loading stands,
-which moves at the end of each PB. The bits of the port's PBs in the lanes
-and of the new PB (C each) must fit in the bits left in the frame's current
-interval, whose maps must be loaded unless no stream-symbol of it is left,
-or else, with the maps of the next interval loaded, in the bits left in both
-intervals. A frame that ends within those intervals needs no more. The bits
-left are the slot totals of the stream-symbols that the frame has left in
-each interval. The loader works the reach out for one port a cycle, so a
-port's opening follows a change of its state by up to twelve cycles.
+which moves at the end of each PB. A place at the end of a symbol, with
+symbols of the frame after it, is taken as the start of the next symbol. The
+frame's stream-symbols from the place on form runs, each in one interval.
+The maps of the first run's interval must be loaded, and the bits of the
+port's PBs in the lanes and of the new PB (C each) must fit in the bits left
+in the first run, or else, with the maps of the second run's interval
+loaded, in the first two runs. A frame that ends within those runs needs no
+more. With at most two intervals in use, those two maps cover every run, so
+the bits need not fit. The bits left are the slot totals of the
+stream-symbols of each run. The loader works the reach out for one port a
+cycle, so a port's opening follows a change of its state by up to twelve
+cycles.
 
 The loader reserves R credits for each PB of p at its dispatch and releases
 them when it has taken the PB's last beat. A PB of C coded bits meets at most
@@ -384,26 +405,32 @@ always belong to its current frame and always have their credits.
 Late maps and dropped frames
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A frame waits for a map when its next PB needs a map of the frame's current
-interval, or of the next interval where that is the port's current or next
-interval, and the map is not loaded, or when its pad reaches a stream-symbol
-without a map. The event ``frame_late`` is raised when such a wait begins,
-once for each wait. A PB that would reach an interval beyond the port's next
-one waits in the same way, but that wait is not late: it ends when the
-port's index has moved on and the map is loaded. Nothing shared is held while
-a frame waits. Its PBs stay in its port's stager slots and the loader does
-other work. The wait ends when the maps are loaded. A late frame is dropped
-instead when its port's interval index changes for the second time during the
-wait, or after 255 to 256 periods of 65,536 cycles (16,711,680 to 16,777,216
-cycles) of waiting, so that no frame waits for ever for a map that does not
-come.
+A frame waits for a map when its next PB needs a map that is not loaded,
+either of the interval in which the frame's loading place lies or of a later
+run whose interval is the port's current or next interval, or when its pad
+reaches a stream-symbol without a map. With three or more intervals in use, a
+PB that needs a third run while the maps of the first two are loaded and no
+PB of its port is in a lane can never be loaded, and it waits in the same
+way. The capacity unit counts no such PB, so this happens only with map
+totals unlike the capacities. The event ``frame_late`` is raised when such a
+wait begins, once for each wait. Nothing shared is held while a frame waits.
+Its PBs stay in its port's stager slots and the loader does other work. The
+wait ends when the maps are loaded. A late frame is dropped instead when its
+port's interval index changes for the second time during the wait, or after
+255 to 256 periods of 65,536 cycles (16,711,680 to 16,777,216 cycles) of
+waiting, so that no frame waits for ever for a map that does not come.
+
+A PB that needs the map of an interval beyond the port's next one, or a third
+run behind PBs of its port in the lanes, waits as well but is not late. That
+wait ends when the map is loaded, or when the lanes' PBs have been loaded and
+the place has moved on.
 
 A map released by an interval change after a PB's dispatch can leave a PB in
 the loader at a stream-symbol without a map. The loader does not wait there:
-the frame is dropped at once. With two intervals, a frame that runs from the
-next interval into the following half cycle reaches the current interval
-again. Its map counts for those symbols, and if the index changes while such
-a PB is in a lane, the frame is dropped (Design review, row 46).
+the frame is dropped at once. With two intervals in use, a frame that runs
+from the next interval into the following half cycle reaches the current
+interval again. Its map counts for those symbols, and if the index changes
+while such a PB is in a lane, the frame is dropped (Design review, row 46).
 
 A dropped frame sends no more bits. Its port's PBs still in the lanes, and
 the PBs of the frame still to come, are dispatched without the conditions
