@@ -301,7 +301,7 @@ Where requests meet
    * - order of flits across ports
      - not specified, except that a frame's pad follows its last PB with no other flit between unless it pauses for a credit or a map; within a port, blocks and symbols leave in order, and a port's frames one after the other
    * - a frame dropped for a missing map
-     - ``frame_dropped`` and the port's ``FRAME_DROPS`` bit; the frame's remaining PBs are discarded, one empty flit closes it on the link, and the port's next frame follows it
+     - ``frame_dropped`` and the port's ``FRAME_DROPS`` bit when the drop is decided; then the frame's remaining PBs are discarded, one empty flit closes it on the link, and the port's next frame follows it
    * - a frame drop and a write of 1 to its ``FRAME_DROPS`` bit in one cycle
      - the bit stays set
    * - request for a port with two unfinished frames

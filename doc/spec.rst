@@ -185,7 +185,8 @@ when the port's table is not set up or the start symbol is not below L
 current interval nor the next one (``LATE``), or when the port already has two
 frames that the bit loader has not finished (``QUEUE_FULL``), checked in that
 order. A table with an interval count of 0 or 7 counts as not set up. The
-current interval and the queue state are sampled at edge 2. A rejected
+current interval and the queue state are sampled at edge 2. The current
+interval is that of ``ivl_*`` as captured at the accepting edge (edge 0). A rejected
 request's response carries its status and zeros in the PB count, pad and
 symbol fields.
 
@@ -303,7 +304,8 @@ not end with ``tm_last`` on beat 31 is discarded up to its ``tm_last``, leaves
 the slot invalid and raises ``tm_length``.
 
 When the last word is written, the loader reads the 16 words back and sums
-the entries. An entry above 10 counts as 0 and raises ``tm_entry``. The slot
+the entries. The load becomes valid within 25 cycles of its last beat, and
+``tm_ready`` stays low until then. An entry above 10 counts as 0 and raises ``tm_entry``. The slot
 then becomes valid with the load's interval as its tag and the sum as its
 total. A valid slot of the same port-stream with the same tag is invalidated,
 so a newer map replaces an older one. The total is compared with the active
@@ -416,7 +418,7 @@ totals unlike the capacities. The event ``frame_late`` is raised when such a
 wait begins, once for each wait. Nothing shared is held while a frame waits.
 Its PBs stay in its port's stager slots and the loader does other work. The
 wait ends when the maps are loaded. A late frame is dropped instead when its
-port's interval index changes for the second time during the wait, or after
+port's interval index has changed twice since the wait began, or after
 255 to 256 periods of 65,536 cycles (16,711,680 to 16,777,216 cycles) of
 waiting, so that no frame waits for ever for a map that does not come.
 
@@ -440,7 +442,8 @@ the link: a count of 0, no bits, ``map_sym_start`` low, ``map_sym_end``
 high and ``map_stream`` 0, sent against a credit of the port, which closes a
 stream-symbol left open and marks the end of the dropped frame. The frame is
 finished when that flit has been sent. The event ``frame_dropped`` is raised
-once for the frame, and ``FRAME_DROPS`` records its port. The port's later
+once for the frame, and ``FRAME_DROPS`` records its port, both when the drop
+is decided, before the remaining PBs are discarded. The port's later
 frames are loaded normally.
 
 The bound on what a waiting port holds is therefore: nothing while it waits
