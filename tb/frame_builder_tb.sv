@@ -2985,6 +2985,99 @@ module frame_builder_tb;
                      pb_count, symbols, pad_bits));
   endfunction
 
+  // port 6: PB 2 starts where interval 0's run ends, so it meets intervals 1 and 2 only
+  task automatic run_end_pb();
+    port_table_t t;
+    int first_flit;
+
+    t = interval_table(9, 3, '{2, 3, 8, 0, 0, 0}, '{4160, 200, 4160, 0, 0, 0});
+    set_table(6, t);
+    send_port_maps(6, 0, 4160);
+    send_port_maps(6, 1, 200);
+    plan_port_maps(6, 2, 4160);
+    wait_maps();
+    send_good(6, 3);
+    first_flit = flits_received[6];
+    send_request(6, 1, 4, 0, 5);
+    wait_requests();
+    check_counts("PB from the end of a run", 3, 4, 400);
+
+    // PBs 0 and 1 fill symbols 1 and 2, and PB 2 waits for interval 2 without being late
+    wait_port_still(6, 6000);
+    if (flits_received[6] - first_flit != 2 * 130)
+      fail($sformatf("port 6 sent %0d flits before interval 2's maps, expected %0d",
+                     flits_received[6] - first_flit, 2 * 130));
+    check_status("PB from the end of interval 0 waiting");
+
+    // interval 2 is next now, so the wait turns late until its maps are loaded
+    set_interval(6, 1);
+    expect_event(EVENT_FRAME_LATE);
+    load_when_free(6, 2, 4160);
+    wait_frames(8'h40, 15000);
+    if (flits_received[6] - first_flit != 2 * 130 + 139)
+      fail($sformatf("port 6 sent %0d flits of the frame, expected %0d", flits_received[6] - first_flit,
+                     2 * 130 + 139));
+    check_status("after the PB from the end of interval 0");
+    clear_status(9'h040);
+  endtask
+
+  // Port 7's map of interval 1 holds 200 bits a stream where the table says 4,160, so PB 3
+  // needs a third run that the capacity unit did not count.
+  task automatic mismatch_drop();
+    port_table_t t;
+    int first_flit;
+    int prefix_flits = 3 * 86;  // each PB of 5,460 bits meets two stream-symbols, in 86 flits
+
+    t = interval_table(9, 3, '{2, 3, 8, 0, 0, 0}, '{4160, 4160, 4160, 0, 0, 0});
+    set_table(7, t);
+    send_port_maps(7, 0, 4160);
+    send_port_maps(7, 1, 200);
+    plan_port_maps(7, 2, 4160);
+    wait_maps();
+    first_flit = flits_received[7];
+    send_request(7, 1, 4, 1, 6);
+    wait_requests();
+    check_counts("PB over a short map", 6, 4, 520);
+    send_good(7, 6);
+
+    // PBs 0 to 2 fill symbols 1 and 2, then PB 3 waits late
+    wait_port_still(7, 6000);
+    if (flits_received[7] - first_flit != prefix_flits)
+      fail($sformatf("port 7 sent %0d flits before the PB over the short map, expected %0d",
+                     flits_received[7] - first_flit, prefix_flits));
+    if (seg_slot_free[7] !== 0)
+      fail("seg_slot_free[7] is high while PB 3 waits");
+    expect_event(EVENT_FRAME_LATE);
+    check_status("PB over a short map waiting");
+    clear_status(9'h040);
+
+    // one change leaves it waiting with no new event, the second drops it
+    set_interval(7, 1);
+    check_status("one change into the wait on port 7");
+    drops_allowed[7] = 1;
+    set_interval(7, 2);
+    wait_dropped(7, 1);
+    if (flits_received[7] - first_flit != prefix_flits + 1)
+      fail($sformatf("port 7 sent %0d flits of the dropped frame, expected %0d and the closing flit",
+                     flits_received[7] - first_flit, prefix_flits));
+    check_status("PB over a short map dropped");
+    clear_status(9'h100);
+    clear_drops(8'h80);
+
+    // the next frame is served
+    load_when_free(7, 2, 4160);
+    first_flit = flits_received[7];
+    send_good(7, 1);
+    send_request(7, 4, 1, 0, 1);
+    wait_requests();
+    check_counts("frame after the drop", 1, 1, 0);
+    wait_frames(8'h80, 15000);
+    if (flits_received[7] - first_flit != 130)
+      fail($sformatf("port 7 sent %0d flits of the frame after the drop, expected 130",
+                     flits_received[7] - first_flit));
+    check_status("after the frame that follows the drop");
+  endtask
+
   // port 1 has a PB over intervals 1, 0 and 1, port 2 one over intervals 0, 1 and 2
   task automatic test_three_runs();
     port_table_t t;
@@ -3034,6 +3127,9 @@ module frame_builder_tb;
     wait_frames(8'h04, 15000);
     clear_status(9'h040);
     check_status("after the frame over intervals 0, 1 and 2");
+
+    run_end_pb();
+    mismatch_drop();
   endtask
 
   // six intervals, of which 2 to 5 hold no symbol of a half cycle of six
