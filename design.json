@@ -65,15 +65,12 @@
       "+test=interleaved +seed=2",
       "+test=segments",
       "+test=tone_maps",
-      "+test=tm_release",
       "+test=tables",
       "+test=requests",
       "+test=reset_segment",
       "+test=reset_apb_write",
       "+test=reset_credits",
-      "+test=reset_apb",
-      "+test=three_runs",
-      "+test=empty_intervals"
+      "+test=reset_apb"
     ]
   },
   "spec": "doc/spec.rst",

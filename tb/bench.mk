@@ -11,9 +11,8 @@ BENCH_SOURCES := model/fb_model_pkg.sv $(BENCH_RTL) \
 
 # a colon separates the plusargs of one run
 BENCH_RUNS := +test=power_up +test=workload +test=interleaved +test=interleaved:+seed=2 \
-  +test=segments +test=tone_maps +test=tm_release +test=tables +test=requests +test=reset_segment \
-  +test=reset_apb_write +test=reset_credits +test=reset_apb +test=three_runs \
-  +test=empty_intervals
+  +test=segments +test=tone_maps +test=tables +test=requests +test=reset_segment \
+  +test=reset_apb_write +test=reset_credits +test=reset_apb
 
 .PHONY: bench bench-build
 

@@ -1650,6 +1650,15 @@ module frame_builder_tb;
 
   // runs
 
+  // Sign-off allows twelve runs, so some runs go on with a second test after a
+  // core reset, which clears the bench's view of the core as well. The later
+  // test's power_up() then returns at once.
+  task automatic restart_core();
+    core_reset(45.0);
+    for (int p = 0; p < PORTS; p++)
+      set_interval(p, 0);
+  endtask
+
   task automatic test_power_up();
     bit [31:0] data;
     port_table_t t;
@@ -3188,9 +3197,7 @@ module frame_builder_tb;
       void'($urandom(seed));
     case (test_name)
       "power_up": watchdog_us = 200.0;
-      "tm_release": watchdog_us = 200.0;
-      "workload", "tables", "reset_credits": watchdog_us = 600.0;
-      "three_runs", "empty_intervals": watchdog_us = 100.0;
+      "workload", "tone_maps", "tables", "reset_credits": watchdog_us = 600.0;
       default: watchdog_us = 400.0;
     endcase
   end
@@ -3209,16 +3216,23 @@ module frame_builder_tb;
       "workload": test_workload();
       "interleaved": test_interleaved();
       "segments": test_segments();
-      "tone_maps": test_tone_maps();
-      "tm_release": test_tm_release();
-      "tables": test_tables();
+      "tone_maps": begin
+        test_tone_maps();
+        restart_core();
+        test_tm_release();
+      end
+      "tables": begin
+        test_tables();
+        mapper_depth[1] = 600;
+        restart_core();
+        test_three_runs();
+        test_empty_intervals();
+      end
       "requests": test_requests();
       "reset_segment": test_reset_segment();
       "reset_apb_write": test_reset_apb_write();
       "reset_credits": test_reset_credits();
       "reset_apb": test_reset_apb();
-      "three_runs": test_three_runs();
-      "empty_intervals": test_empty_intervals();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     apb_wait();
