@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, in three
 independent passes: ordinary operation; limits, errors and mode changes; and
 the budgets. Each pass worked concrete cases through the plan and recomputed
 its figures. A second reading of the plan found five more cases (rows 16 to
-20), layout closure five more (rows 21 to 25), the hand-off views and the whole-GDS rule run two more (rows 26 and 27), the fourth drop attempt and the release rebuild five more (rows 28 to 32), the fifth drop attempt three more (rows 33 to 35), its first sign-off one more (row 36), and a later reading of the hold margins one more (row 37), the limits' SRAM count two more (rows 38 and 39), and a review of the change that closes rows 16 and 17 nine more (rows 40 to 48). Each finding, its fix and the test or run that
+20), layout closure five more (rows 21 to 25), the hand-off views and the whole-GDS rule run two more (rows 26 and 27), the fourth drop attempt and the release rebuild five more (rows 28 to 32), the fifth drop attempt three more (rows 33 to 35), its first sign-off one more (row 36), and a later reading of the hold margins one more (row 37), the limits' SRAM count two more (rows 38 and 39), a review of the change that closes rows 16 and 17 nine more (rows 40 to 48), and faults found after release 1.5 six more (rows 49 to 54). Each finding, its fix and the test or run that
 covers it are listed below. Test names are runs of the top-level testbench
 (``tb/README.rst``) unless stated otherwise.
 
@@ -261,3 +261,33 @@ Findings
      - minor
      - The order across ports is not specified. The order within a port is.
      - every run (each port's flits against the model)
+   * - 49
+     - A tone-map load in progress has no tag until its sum is done, about 23 cycles after its last beat, so an index change that ends its interval while it loads invalidates nothing. The slot then becomes valid with the ended interval's tag and outlives the next change, and for most of a half cycle the port-stream has one slot.
+     - serious
+     - A load whose interval is the old index at a change of its port, from the cycle of its first beat (also while that beat waits in the store's buffer) to the cycle in which its slot becomes valid, is marked, and its slot is released at the port's next index change.
+     - run ``test=tone_maps`` (cases after its core reset)
+   * - 50
+     - The reach counted only the bits left in the frame's current interval run and the whole next run. A PB over runs of intervals 1, 0 and 1, with both maps loaded, never opened, and a place left exactly at the end of a run counted the ended run as the first. Neither wait was late, so the port hung until a core reset.
+     - serious
+     - A place at the end of a symbol is scanned from the start of the next. With at most two intervals in use, both maps cover every run. A PB alone in its port that needs a third run while both maps are loaded is a late wait, so it is dropped at the second index change.
+     - run ``test=tables`` (cases after its core reset)
+   * - 51
+     - Two slots a port-stream hold two maps, and a PB over a single short interval can need three. The capacity unit counted such a PB, and no map schedule let the loader deliver it, so the frame never ended.
+     - serious
+     - The capacity unit counts no PB that would meet a third interval: the frame ends before the symbol that would add it, and the response gives the shorter count, symbols and pad. The rule is stated for the MAC in the specification (Requests).
+     - run ``test=tables``; model self-test
+   * - 52
+     - Interval ends may pass L-1 and leave the last intervals empty. The loader took the interval after each step to be j+1, so a frame that wrapped from the last interval in use into interval 0 waited for ever for an empty interval's map, and the ``LATE`` check called symbol 0 late at the last interval in use.
+     - serious
+     - The intervals in use are 0 to m-1, m worked out from the ends and L. The capacity unit's ``LATE`` check and the descriptor's interval count, which the loader follows, use m.
+     - run ``test=tables``; model self-test
+   * - 53
+     - The constraints derated the SRAMs' cell delays by 10%, but a cell delay derate leaves timing checks alone in OpenSTA, so the SRAMs' input setup and hold values were the typical view's at every corner.
+     - minor
+     - A check derate of 1.10 at both ends makes each SRAM setup and hold value 10% longer in every mode and corner.
+     - sign-off ``slack`` of run close-10
+   * - 54
+     - ``make signoff`` ran sign-off's power and drop checks at the typical corner only, and the SS and FF checks were run by hand.
+     - minor
+     - ``make signoff`` runs them at SS and FF as well (``make drop-corners``) and fails if either fails.
+     - the release run of run close-10

@@ -598,22 +598,50 @@ the inputs within 3.5 ps. In run close-2, before these corrections, 21 port grou
 SS and 19 at FF were outside 5 ps, up to 131 ps on output hold and 307 ps on
 recovery.
 
-Changes after release 1.4
+Changes after release 1.5
 -------------------------
 
-Release 1.5 changes the bit loader so that a port that waits for a tone
-map or for mapper credits holds no other port. It was laid out in the
-outline, floorplan, pins and grid of release 1.4 and signed off (run
-close-9, commit ``13583c5``); the committed views and abstract are release
-1.5's. No pin, field width or timing budget changes.
-What the chip sees at the ports:
+Release 1.6 mends three faults that lost or hung frames on legal input, and
+gives the SRAMs' input checks the margin that the constraints claim. Its
+layout keeps the outline, floorplan, pins and grid of release 1.5, and the
+committed views and abstract are release 1.6's. No pin, field width or
+timing budget changes. What the MAC sees at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - a tone-map load whose interval ends while it loads
+     - its slot stays valid until the index next leaves that interval
+     - its slot is released at the port's next index change
+   * - a PB that would meet a third interval
+     - counted; its port could hang
+     - not counted: the frame ends before the symbol that would add the third interval, and the response gives the shorter count, symbols and pad (specification, Requests)
+   * - a PB over several runs of two intervals
+     - never dispatched; its port hung
+     - loaded once both maps are loaded
+   * - interval ends past the half cycle
+     - a frame that wraps into interval 0 hung; symbol 0 could be ``LATE`` at the last interval in use
+     - the intervals in use are 0 to m-1, and the next interval of m-1 is 0 (specification, Tables)
+   * - a PB that map totals unlike the capacities make undeliverable
+     - waited without ``frame_late``
+     - a late wait, dropped at the second index change
+
+Changes from release 1.4 to 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 changed the bit loader so that a port that waits for a tone
+map or for mapper credits holds no other port. No pin, field width or
+timing budget changed. What the chip saw at the ports:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.4
-     - After the change
+     - Release 1.5
    * - mapper depth
      - should hold a symbol plus a PB (452 flits)
      - must hold at least 259 flits of each port (a whole PB's reservation at rate 1/2), and should hold the largest symbol (326 flits) plus 259; a port with less never dispatches a PB
