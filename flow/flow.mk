@@ -52,7 +52,7 @@ STAGE_ENV := \
 HASH := $(REPO_ROOT)/flow/hash_inputs.sh
 RUN_STAGE := $(STAGE_ENV) $(REPO_ROOT)/flow/run_stage.sh
 CONSTRAINT_FILES := $(wildcard $(REPO_ROOT)/constraints/*.sdc $(REPO_ROOT)/constraints/*.tcl)
-STAGE_NAMES := floorplan scan_swap pdn place scan_stitch cts route eco finish views
+STAGE_NAMES := floorplan scan_swap pdn place scan_stitch cts route eco eco_pick finish views
 STAGE_COMMON := $(filter-out $(foreach name,$(STAGE_NAMES),$(REPO_ROOT)/flow/scripts/$(name).tcl),$(wildcard $(REPO_ROOT)/flow/scripts/*.tcl))
 STAGE_INPUTS := $(PLATFORM_MANIFEST) $(FLOW_SDC) $(CONSTRAINT_FILES) $(STAGE_COMMON) $(REPO_ROOT)/flow/run_stage.sh
 # Results repeat only at a fixed thread count and tool build, so both belong
@@ -129,7 +129,8 @@ $(eval $(call stage,cts,3_2_scan_stitch.odb,4_cts.odb,place))
 $(eval $(call stage,grt,4_cts.odb,5_1_grt.odb,,route,ROUTE_STEP=global))
 $(eval $(call stage,route,5_1_grt.odb,5_2_route.odb,,route,ROUTE_STEP=detailed))
 $(eval $(call stage,eco,5_2_route.odb,5_3_eco.odb,))
-$(eval $(call stage,finish,5_3_eco.odb,6_final.odb,place))
+$(eval $(call stage,eco_pick,5_3_eco.odb,5_4_eco_pick.odb,))
+$(eval $(call stage,finish,5_4_eco_pick.odb,6_final.odb,place))
 
 # stream
 # The GDS is streamed from the DEF that the finish stage writes beside the database.
