@@ -8,8 +8,8 @@ and loads the coded bits onto the symbols of each port's two MIMO streams by
 tone map, answering the MAC's frame requests through a capacity unit. The
 block is hardened as one flat level in ASAP7 on the seven-layer stack (M1 to
 M7). Its core runs on ``clk`` at 1.0 GHz and its APB slave on ``pclk`` at
-100 MHz. The routed layout holds 69,856 placed cells and eight SRAMs (release
-1.5, run close-9), and it is placed and connected at the chip level as it stands. The
+100 MHz. The routed layout holds 70,956 placed cells and eight SRAMs (release
+1.6, run close-10), and it is placed and connected at the chip level as it stands. The
 function behind the ports is in the Frame builder specification, and the
 ports, fields and registers are in the Frame builder interface.
 
@@ -114,9 +114,8 @@ off). The four SRAMs of the lanes are clocked behind the lanes' clock gates;
 in the sustained workload the lanes run on 98.2% and 98.7% of cycles and
 those SRAMs are still counted above their estimates. A workload with idler
 lanes is counted below them (Design review, Findings, row 39). Sign-off's power check
-counts the block at 51.55 mW at TT, 47.77 mW at SS and 59.17 mW at FF (run
-close-9; release 1.4, run close-7: 48.76, 45.81 and 55.32 mW); at TT the
-SRAMs take 28.18 mW and the logic 23.36 mW. The limit is
+counts the block at 51.90 mW at TT, 48.15 mW at SS and 59.64 mW at FF (run
+close-10; release 1.5, run close-9: 51.55, 47.77 and 59.17 mW). The limit is
 2.5% of the supply per rail, taken as the block's share alone. The drop is
 measured from the strap ends, so the chip's drop up to those ends comes on
 top of it. The table gives sign-off's own drop check at each corner; the
@@ -133,28 +132,30 @@ points.
      - Left of the 2.5% share
      - Run
    * - TT (0.70 V)
-     - 2.11%
-     - 2.07%
-     - 0.39 points on ``VDD``, 0.43 on ``VSS``
-     - close-9 (release 1.4: 1.98%, 1.85%)
+     - 1.99%
+     - 2.23%
+     - 0.51 points on ``VDD``, 0.27 on ``VSS``
+     - close-10 (release 1.5: 2.11%, 2.07%)
    * - SS (0.63 V)
-     - 2.27%
-     - 2.24%
-     - 0.23 points on ``VDD``, 0.26 on ``VSS``
-     - close-9 (release 1.4: 2.14%, 2.03%)
+     - 2.07%
+     - 2.31%
+     - 0.43 points on ``VDD``, 0.19 on ``VSS``
+     - close-10 (release 1.5: 2.27%, 2.24%)
    * - FF (0.77 V)
-     - 2.12%
-     - 2.06%
-     - 0.38 points on ``VDD``, 0.44 on ``VSS``
-     - close-9 (release 1.4: 2.00%, 1.89%)
+     - 2.07%
+     - 2.34%
+     - 0.43 points on ``VDD``, 0.16 on ``VSS``
+     - close-10 (release 1.5: 2.12%, 2.06%)
 
-The worst ``VDD`` drop lies at a placement buffer near (115.6, 88.8) um at
-every corner, in the middle of the die beside the bit loader, west of the
-lane 1 interleaver's halo and north of the keep-out, whose column the M7
-straps reach from the north alone. The worst ``VSS`` drop lies at a clock
-delay buffer near (109.2, 88.0) um at every corner. The change after release
-1.4 added 10,056 cells and 2.8 mW at TT, which cost 0.13 to 0.21 points on
-each rail and corner. Both rails meet their 2.5% share at every corner. The
+The worst ``VDD`` drop lies at a placement buffer near (83.5, 60.8) um at
+every corner, south-west of the middle of the die in the bit loader. The
+worst ``VSS`` drop lies near (109.0, 55.1) um at TT and FF, north of the
+keep-out, whose column the M7 straps reach from the north alone, and at a
+clock buffer near (97.1, 96.1) um at SS. Release 1.6's placement moved the
+worst points from release 1.5's (115.6, 88.8) um: ``VDD`` lost 0.05 to 0.20
+points and ``VSS`` gained 0.07 to 0.28, with 0.35 mW more at TT. Both rails
+meet their 2.5% share at every corner, ``VSS`` at FF with the least room
+(0.16 points). The
 figures hold while the clock tree's buffers keep their places
 beside both nets' M7 fingers; a change of the tree in an ECO at the chip
 level should be measured again.
@@ -292,24 +293,24 @@ and the block's see the same edge. The timing of the block assumes a
      - Run
    * - ``clk``
      - 1.0 ns (10 ns in shift)
-     - 0.405 ns
-     - 0.293 ns
-     - 0.231 ns
-     - close-9
+     - 0.376 ns
+     - 0.281 ns
+     - 0.228 ns
+     - close-10
    * - ``pclk``
      - 10 ns
-     - 0.074 ns
-     - 0.054 ns
-     - 0.042 ns
-     - close-9
+     - 0.082 ns
+     - 0.059 ns
+     - 0.046 ns
+     - close-10
 
 The figures are the mean arrival of each clock at the block's registers that
-sign-off reported on the final layout. There the clock skew is 82 ps,
-registers on port paths lie within 32 ps of the mean for ``clk`` at SS (28
-ps at TT, 27 ps at FF; limit 50 ps), and the largest clock-pin slew inside
-the block is 56.9 ps at TT (limit 60 ps), at lane 1's encoder registers,
-which the tree stage moved to a leaf 40 to 60 um away to bring them near the
-mean (release 1.4: 64 ps, 30 ps and 30.6 ps). The clock-tree stage keeps every
+sign-off reported on the final layout. There registers on port paths lie
+within 35 ps of the mean for ``clk`` at SS (32 ps at TT, 31 ps at FF; limit
+50 ps), and the largest clock-pin slew inside the block is 50.0 ps at TT
+(limit 60 ps), at a flit register of the packer (release 1.5: 32, 28 and 27
+ps, and 56.9 ps). The spread of ``clk`` arrivals was 59.1 ps at the slow
+corner by the routing stage's extraction. The clock-tree stage keeps every
 register that a port reaches through logic alone, or that reaches an output
 port, within 45 ps of the mean by its own estimate (design review row 36); a
 top that retimes the block's ports against another reference should leave
@@ -670,42 +671,41 @@ timing budget changed. What the chip saw at the ports:
 Status
 ------
 
-The block is signed off. Release 1.5 (commit ``13583c5``, tag ``1.5``) was
-built in two clones of the same files with identical views (run close-9);
+The block is signed off. Release 1.6 (commit ``d1e29a5``, tag ``1.6``) was
+built in two clones of the same files with identical views (run close-10);
 the release run on the second build ended ``SIGNOFF PASS`` with 30 checks
-passed, sign-off's own power and drop checks among them, and its drop
-checks at SS and FF passed too. Release 1.4 (commit ``6f8aed3``) stays
-buildable and signed off as it was. Releases 1.1 to 1.3 were not signed
+passed, sign-off's own power and drop checks at TT among them, and ``make
+signoff`` ran sign-off's power and drop checks at SS and FF as well, which
+passed. Releases 1.4 (commit ``6f8aed3``) and 1.5 (``13583c5``) stay
+buildable and signed off as they were. Releases 1.1 to 1.3 were not signed
 off, because the limits gave the 256x64 SRAM a ``macro_mw`` of zero, which
 sign-off's power and drop checks do not take (Design review, Findings, row
 38).
 
 Open items:
 
-* Setup and hold margins are 8.5 ps (setup, SS) and 13.6 ps (hold, FF) in
-  run close-9 (release 1.4: 28.4 and 16.9 ps), with SRAM timing from typical
+* Setup and hold margins are 7.1 ps (setup, SS) and 15.8 ps (hold, FF) in
+  run close-10 (release 1.5: 8.5 and 13.6 ps), with SRAM timing from typical
   views only. The worst setup path at SS is the input ``req_valid`` into the
-  capacity unit through two hold buffers; the worst hold path at FF is a
-  scan path inside the stager. Flat timing at a top has read hold inside a
-  block 4 to 6 ps worse than the block alone, so the top should time the
-  block flat, with its SPEF, before relying on that margin (Design review,
-  Findings, row 37).
-* The largest clock-pin slew is 56.9 ps at TT against 60 ps.
+  capacity unit through its port buffer and hold buffers; the worst hold
+  path at FF is a scan path into the loader. Flat timing at a top has read
+  hold inside a block 4 to 6 ps worse than the block alone, so the top
+  should time the block flat, with its SPEF, before relying on that margin
+  (Design review, Findings, row 37).
 * The SRAM count holds for the sustained workload; the lanes' SRAMs are
   clocked behind the lanes' clock gates, and a workload with idler lanes is
   counted below the estimates (Design review, Findings, row 39).
-* Sign-off checks 88 of the deck's 437 windows. The kit's metal and via
-  rules over the whole GDS (``make klayout-beol``) found no marker of a rule
-  that sign-off judges and no M1.S.4-5 marker (525,947 markers in 11 rules
-  that stock blocks break too, run close-9). The ECO stage closes each
-  router V1 pad that M1.S.4-5 would flag with an M1 patch of its net.
+* Sign-off checks a sample of the deck's windows. The kit's metal and via rules over the whole GDS (``make klayout-beol``) found no marker of a rule that sign-off judges and no M1.S.4-5 marker (525,950 markers in 11 rules that stock blocks break too, run close-10). The ECO
+  stage closes each router V1 pad that M1.S.4-5 would flag with an M1 patch
+  of its net.
 * The timing models match the flat design at the constraints' loads; their
   slope over other loads is ``write_timing_model``'s and is not checked, and
   only OpenSTA has read them.
-* Two surviving mutants cannot be observed at any port (the lanes' clock-gate
-  enable and the order of the halves of a tone-map word, which is only
-  summed), and four more survive (the late-frame time-out, its prescaler and
-  two others), within sign-off's bars.
+* Five mutants survive, within sign-off's bars: the late-frame time-out and
+  its prescaler, which need 16.7 million cycles, lane 1's clock-gate enable
+  held on, and two in the loader's choice of interval (a pad's next
+  stream-symbol and a frame's last symbol) that no run tells apart and no
+  proof has settled.
 
 A chip sign-off that requires each hardened block's passing result can take
-release 1.5's.
+release 1.6's.

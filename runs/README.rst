@@ -234,6 +234,24 @@ column.
      - 0
      - 0 in 88 of 437 windows; whole GDS: none of a judged rule, no M1.S.4-5
      - core 40,769, cells 9,711 um2
+   * - ``close-10.rst`` (probe-1)
+     - ``95ebe3b``
+     - release 1.5's RTL with the SRAM check derate; the tree stage stopped on a port register +46.2 ps from the mean, then passed with ``5e42d65``; global route; stopped in detailed routing
+     - -0.024 (flow, global route)
+     - -0.024
+     - +0.020 (fast, flow)
+     - 0
+     - not routed
+     - n/a
+   * - ``close-10.rst``
+     - ``36b8e6f`` (layout), ``23da9b1`` (ECO pick), ``d1e29a5`` (release)
+     - release 1.6, two clones side by side from empty build folders; the ECO stage's second round left 2 router violations, so ``eco_pick`` took the first; whole sign-off with ``--record`` on the first ``SIGNOFF PASS``, 29 passed; release run on the second ``SIGNOFF PASS``, 30 passed (tag 1.6); drop (sign-off) 1.99% / 2.23% at TT, 2.07% / 2.31% at SS, 2.07% / 2.34% at FF
+     - +0.0071 (SS)
+     - 0
+     - +0.0158 (FF)
+     - 0
+     - 0 in sign-off's windows; 0 router violations
+     - core 40,769, cells 9,862 um2
 
 Releases
 --------
@@ -272,6 +290,10 @@ signoff/frame_builder.toml --release``) was made on a clean build of it.
      - ``13583c5``
      - close-9
      - ``SIGNOFF PASS``, 30 passed (``make signoff SIGNOFF_ARGS=--release``, 1,275 s with the routed checks and the drop check); signed off
+   * - 1.6
+     - ``d1e29a5``
+     - close-10
+     - ``SIGNOFF PASS``, 30 passed (``make signoff SIGNOFF_ARGS=--release``, 3,199 s with the routed checks, the drop check and ``make drop-corners``); signed off
 
 Releases 1.1 to 1.3 were not signed off because the limits gave the 256x64
 SRAM a ``macro_mw`` of zero, which sign-off's power and drop checks do not
