@@ -374,7 +374,10 @@ CI times
      - machine of close-8, otherwise idle
    * - ``c5dc874``
      - 977 s
-     - machine of close-9 (present), otherwise idle (release 1.5)
+     - machine of close-9, otherwise idle (release 1.5)
+   * - ``4ef6949``
+     - 1,255 s
+     - machine of close-10 (present), otherwise idle (release 1.6; twelve bench runs with the longer tone_maps and tables)
 
 The flow side (through placement) sets the time, and the testbench side
 (testbench, coverage and mutants) runs beside it.
