@@ -234,7 +234,7 @@ column.
      - 0
      - 0 in 88 of 437 windows; whole GDS: none of a judged rule, no M1.S.4-5
      - core 40,769, cells 9,711 um2
-   * - ``close-10.rst`` (probe-1)
+   * - ``probe-1.rst``
      - ``95ebe3b``
      - release 1.5's RTL with the SRAM check derate; the tree stage stopped on a port register +46.2 ps from the mean, then passed with ``5e42d65``; global route; stopped in detailed routing
      - -0.024 (flow, global route)

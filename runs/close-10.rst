@@ -18,9 +18,7 @@ with their load that leaf came +46.2 ps from the mean, over the stage's
 stop at 45 ps. Since ``5e42d65`` a leaf takes at most three port registers
 a pass and up to four passes run, each on a new estimate; on the same
 placement the stage then ended with port registers -14.6 to +38.9 ps from
-the mean at the slow corner. Global routing followed with no overflow and
--24 ps of slow setup, and the run was stopped in detailed routing when the
-RTL was ready.
+the mean at the slow corner (``runs/probe-1.rst``).
 
 Build
 -----
