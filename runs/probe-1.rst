@@ -28,9 +28,10 @@ a pass, and up to four passes run, each on a new estimate.
      - not reached
      - no overflow; slow setup -0.024 ns, fast hold +0.020 ns; 609 s
 
-The worst setup paths at the tree and at global routing start at the
-capacity unit's ``desc_port`` registers, as in release 1.5; no SRAM pin was
-among them. The run was stopped in detailed routing once the RTL of release
+The worst setup paths at the tree start at the capacity unit's
+``desc_port`` registers; at global routing the worst is inside lane 0's
+encoder (``encode_step[1]`` to ``write_data[126]``), with ``desc_port``
+next. No SRAM pin was on the worst paths of either report. The run was stopped in detailed routing once the RTL of release
 1.6 was merged, and its layout was not signed off.
 
 .. image:: probe-1.png
