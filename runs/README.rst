@@ -252,6 +252,15 @@ column.
      - 0
      - 0 in sign-off's windows; 0 router violations
      - core 40,769, cells 9,862 um2
+   * - ``repair-1.rst``
+     - ``6ceeb38`` (clean build), trials on branch ``route-repair``
+     - release 1.6's flow from an empty build folder, repeating close-10 stage for stage (ECO rounds with 0 and 2 router markers, the first taken); ``make signoff`` on it ``SIGNOFF PASS``, 30 passed; four trials of mending the second round's markers on the routed database, none clearing the M3 marker at the keep-out's top edge
+     - +0.007 (flow, ECO first round)
+     - 0
+     - +0.017 (fast, flow)
+     - 0
+     - 0 router markers in the round taken, routing check passed; trials left 1 or 2 markers
+     - core 40,769, cells 9,862 um2
 
 Releases
 --------
