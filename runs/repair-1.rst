@@ -64,8 +64,8 @@ line at 3.5 + 7k global-routing cells (0.57 um each) from the origin. The
 same check with the box moved by 2 um either way gave the same 413, and a
 4 um window around three of them found 11, 1 and 1 markers. On the second
 round's database, the check gave the router's two markers and 355 on those
-lines. The stage counts a checker marker only 40 nm or more clear of a line
-every 3.5 cells (a small routed block put its false markers on lines at 7k
+lines. The trial stage counted a checker marker only 40 nm or more clear of
+a line every 3.5 cells (a small routed block put its false markers on lines at 7k
 cells).
 
 Trials on the second round's database
@@ -110,17 +110,18 @@ stage.
        nets rerouted globally again, ended with the same two (a third pass
        was stopped)
 
-In every trial the router put a ``VIA23`` on the lowest M2 track above the
-keep-out somewhere between x 94.5 and 97.3 um, crossing the obstructions
-that the trial had added on metal (trials 1 and 2) and on V2 and V3 (trial
-4), and with the row above emptied (trial 3). Moving the cell off the grid's
+Every M3 marker left had the box of the V2 pad read above, 18 nm wide from
+y 24.000 to 24.016 um, somewhere between x 94.5 and 97.3 um: the router
+crossed the obstructions that the trial had added on metal (trials 1 and 2)
+and on V2 and V3 (trial 4), and kept such a via with the row above emptied
+(trial 3). Moving the cell off the grid's
 V1 obstruction cleared the V1 marker each time.
 
-What was not tried: a new global route of the whole block with less
-capacity along the keep-out's edges, a placement that leaves the row above
-the keep-out empty from the start, or a via of the router's own making with
-the M3 pad turned along the wire. Each needs the layout from global routing
-or placement onward, and sign-off on it, which did not fit this session.
+Not tried: a new global route of the whole block with less capacity along
+the keep-out's edges, and a placement that leaves the row above the
+keep-out empty from the start (trial 3 emptied it only on the routed
+database). Each needs a new layout from placement or global routing onward
+and a sign-off of it, which this run did not include.
 
 Outcome
 -------
@@ -138,7 +139,7 @@ listed as a miss in the README.
 
 The same ``make`` run's other parts passed: the feed points match the final
 layout, the own checks and the nine bad cases of the routed checks, the
-drop check at TT (VDD 1.99%, VSS 2.23%) and ``make drop-corners`` (VDD / VSS
-2.07% / 2.31% at SS, 2.07% / 2.34% at FF); 3,583 s in all, beside the fourth trial. ``record`` (20 of
-20) found every recorded figure of release 1.6 again, so this machine's
-clean build is the release-1.6 layout.
+drop check at TT (VDD 1.99%, VSS 2.23%) and ``make drop-corners`` (VDD /
+VSS 2.07% / 2.31% at SS, 2.07% / 2.34% at FF); 3,583 s in all, beside the
+fourth trial. ``record`` (20 of 20) found every recorded figure of release
+1.6 again, so this machine's clean build is the release-1.6 layout.
