@@ -143,3 +143,8 @@ drop check at TT (VDD 1.99%, VSS 2.23%) and ``make drop-corners`` (VDD /
 VSS 2.07% / 2.31% at SS, 2.07% / 2.34% at FF); 3,583 s in all, beside the
 fourth trial. ``record`` (20 of 20) found every recorded figure of release
 1.6 again, so this machine's clean build is the release-1.6 layout.
+
+Seen on the way: every ``make`` call runs ``eco_pick`` again (1 s), since
+Tcl's ``file copy`` gives ``5_4_eco_pick.odb`` the first round's
+modification time, older than the stage's hash file. The copy is the same
+each time and the finish stage is not redone; this is not mended.
