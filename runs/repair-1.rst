@@ -49,8 +49,18 @@ y 1.1 um, so it crosses the keep-out's width. Its routing in the DEF::
 
 an M2 wire on the lowest M2 track above the keep-out (y 24.030 um, 21 nm
 from the obstruction, legal on M2) with a V2 at its end, whose M3 pad
-reaches down to 24.016 um, 16 nm from the keep-out's M3 obstruction. The
-second marker is the access via of ``_094866_``'s output (x 97.857 um), 9 nm
+reaches down to 24.016 um, 16 nm from the keep-out's M3 obstruction.
+
+.. figure:: repair-1.png
+
+   The second round's database, x 93.5 to 96.5 um and y 23.4 to 24.6 um,
+   M2 (red), M3 (green) and cells, with the keep-out below y 24.0 um (dark
+   green). ``_007294_``'s M2 wire runs along the edge from the right and
+   ends at x 94.545 um (left third), where its M3 comes down to the edge.
+   Drawn with OpenROAD's ``save_image`` under ``xvfb-run`` from
+   ``5_3_eco.odb``, other layers hidden.
+
+The second marker is the access via of ``_094866_``'s output (x 97.857 um), 9 nm
 from the grid's V1 obstruction beside a rail stack (x 97.681 to 97.839 um).
 
 The router's checker over the whole block
