@@ -26,8 +26,86 @@ proc route_globally {args} {
   }
 }
 
+# Routing halo on the monitor keep-out's top edge
+# The keep-out's top edge lies between two M2 tracks. The lowest M2 track
+# above it (y = 24.030 um) is 21 nm clear of the keep-out's M2 obstruction,
+# which is legal for an M2 wire, but a VIA23 on that track has an M3 pad that
+# reaches 14 nm below it, 16 nm from the keep-out's M3 obstruction, where the
+# spacing rule is 18 nm. Nets that cross the keep-out's width run along that
+# track, and the router placed such vias at its ends over the keep-out and
+# could leave one as a marker after its 20 rounds (run repair-1). With an M3
+# obstruction over the pads' place, a reroute placed one all the same, as a
+# short; with an M2 obstruction over the track, the same reroute ended with
+# no marker (run close-11). So an M2 obstruction covers that track's wires
+# over the keep-out's width: no wire, and so no via, stands on it there. The
+# next track's wires and via pads stay clear of it by the spacing rule. The
+# halo lies outside the keep-out and is written with the database, so every
+# later routing step sees it.
+proc next_track {layer above} {
+  set block [ord::get_db_block]
+  foreach y [lsort -integer [[$block findTrackGrid $layer] getGridY]] {
+    if {$y > $above} {
+      return $y
+    }
+  }
+  error "route: no [$layer getName] track above y [to_um $above]"
+}
+
+proc via_pad_low {via_name layer} {
+  set via [[ord::get_db_tech] findVia $via_name]
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $layer} {
+      return [$box yMin]
+    }
+  }
+  error "route: $via_name has no [$layer getName] pad"
+}
+
+proc add_keep_out_halo {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set m2 [$tech findLayer M2]
+  set m3 [$tech findLayer M3]
+  set found {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m2 && [$box yMin] == [[$block getDieArea] yMin]
+        && [$box getDX] == [um 24.0] && [$box getDY] == [um 24.0]} {
+      lappend found $box
+    }
+  }
+  if {[llength $found] != 1} {
+    error "route: [llength $found] keep-out obstructions on M2, expected one"
+  }
+  set keep_out [lindex $found 0]
+  set edge [$keep_out yMax]
+  set half [expr {[$m2 getWidth] / 2}]
+  # the lowest M2 track whose wire is legal beside the keep-out
+  set track [next_track $m2 $edge]
+  while {$track - $half - $edge < [$m2 getSpacing]} {
+    set track [next_track $m2 $track]
+  }
+  set pad_gap [expr {$track + [via_pad_low VIA23 $m3] - $edge}]
+  if {$pad_gap >= [$m3 getSpacing]} {
+    puts "route: VIA23 pads on the lowest M2 track above the keep-out are clear of it; no halo"
+    return
+  }
+  set halo_top [expr {$track + $half + [um 0.001]}]
+  # the next track's wire and its VIA12 and VIA23 pads on M2
+  set next [next_track $m2 $track]
+  set next_low [expr {$next + min(-$half, [via_pad_low VIA12 $m2], [via_pad_low VIA23 $m2])}]
+  if {$next_low - $halo_top < [$m2 getSpacing]} {
+    error "route: the keep-out halo would come within [expr {$next_low - $halo_top}] nm of the next M2 track's shapes"
+  }
+  odb::dbObstruction_create $block $m2 [$keep_out xMin] $edge [$keep_out xMax] $halo_top
+  puts [format "route: M2 halo on the keep-out's top edge, y %.3f to %.3f um over x %.3f to %.3f um, over the M2 track at %.3f um (VIA23 pad %d nm from the keep-out); next track's shapes %d nm clear" \
+    [to_um $edge] [to_um $halo_top] [to_um [$keep_out xMin]] [to_um [$keep_out xMax]] \
+    [to_um $track] $pad_gap [expr {$next_low - $halo_top}]]
+}
+
 if {$step eq "global"} {
   set congestion $reports/grt_congestion.rpt
+  add_keep_out_halo
   pin_access
   route_globally -congestion_iterations 50 -verbose
 
