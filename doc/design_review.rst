@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, in three
 independent passes: ordinary operation; limits, errors and mode changes; and
 the budgets. Each pass worked concrete cases through the plan and recomputed
 its figures. A second reading of the plan found five more cases (rows 16 to
-20), layout closure five more (rows 21 to 25), the hand-off views and the whole-GDS rule run two more (rows 26 and 27), the fourth drop attempt and the release rebuild five more (rows 28 to 32), the fifth drop attempt three more (rows 33 to 35), its first sign-off one more (row 36), and a later reading of the hold margins one more (row 37), the limits' SRAM count two more (rows 38 and 39), a review of the change that closes rows 16 and 17 nine more (rows 40 to 48), and faults found after release 1.5 six more (rows 49 to 54). Each finding, its fix and the test or run that
+20), layout closure five more (rows 21 to 25), the hand-off views and the whole-GDS rule run two more (rows 26 and 27), the fourth drop attempt and the release rebuild five more (rows 28 to 32), the fifth drop attempt three more (rows 33 to 35), its first sign-off one more (row 36), and a later reading of the hold margins one more (row 37), the limits' SRAM count two more (rows 38 and 39), a review of the change that closes rows 16 and 17 nine more (rows 40 to 48), faults found after release 1.5 six more (rows 49 to 54), and a routing check that failed on other machines one more (row 55). Each finding, its fix and the test or run that
 covers it are listed below. Test names are runs of the top-level testbench
 (``tb/README.rst``) unless stated otherwise.
 
@@ -291,3 +291,8 @@ Findings
      - minor
      - ``make signoff`` runs them at SS and FF as well (``make drop-corners``) and fails if either fails.
      - the release run of run close-10
+   * - 55
+     - The keep-out's top edge (y = 24.000 um) lies 30 nm below a row boundary, between two M2 tracks. The lowest M2 track above it is legal for an M2 wire, but a ``VIA23`` on it puts its M3 pad 16 nm from the keep-out's M3 obstruction, where the rule is 18 nm. The router placed such vias where nets cross the keep-out's width and could leave one after its 20 rounds: a clean build of release 1.6's flow failed sign-off's routing check on two other machines with one.
+     - serious
+     - The global-route step adds an M2 obstruction over that track's wires along the keep-out's top edge, over its width, so no wire or via stands on the track there (``flow/scripts/route.tcl``).
+     - run close-11: reroutes of a round that had the marker, and the routing check of its sign-off

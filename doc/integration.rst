@@ -682,6 +682,17 @@ off, because the limits gave the 256x64 SRAM a ``macro_mw`` of zero, which
 sign-off's power and drop checks do not take (Design review, Findings, row
 38).
 
+The figures in this document are release 1.6's. After it, main adds an M2
+obstruction along the keep-out's top edge in global routing, because a clean
+build of release 1.6's flow failed sign-off's routing check on two other
+machines with one marker at that edge (Design review, Findings, row 55).
+Main's layout (run close-11) therefore differs from global routing on, and
+its committed views are close-11's. On this machine's build its whole
+sign-off passed, with setup +7.6 ps at SS, hold +15.9 ps at FF, clock
+insertion and port skew within 1 ps of the table above, 51.90 mW at TT and
+drop within 0.01 points of release 1.6's at TT. It is not a release: a chip
+that needs a released block takes release 1.6.
+
 Open items:
 
 * Setup and hold margins are 7.1 ps (setup, SS) and 15.8 ps (hold, FF) in

@@ -253,7 +253,7 @@ column.
      - 0 in sign-off's windows; 0 router violations
      - core 40,769, cells 9,862 um2
    * - ``repair-1.rst``
-     - ``6ceeb38`` (clean build), trials on branch ``route-repair``
+     - ``6ceeb38`` (clean build), trials with a stage that was not kept
      - release 1.6's flow from an empty build folder, repeating close-10 stage for stage (ECO rounds with 0 and 2 router markers, the first taken); ``make signoff`` on it ``SIGNOFF PASS``, 30 passed; four trials of mending the second round's markers on the routed database, none clearing the M3 marker at the keep-out's top edge
      - +0.007 (flow, ECO first round)
      - 0
@@ -261,6 +261,15 @@ column.
      - 0
      - 0 router markers in the round taken, routing check passed; trials left 1 or 2 markers
      - core 40,769, cells 9,862 um2
+   * - ``close-11.rst``
+     - ``ee864bd``
+     - an M2 obstruction over the lowest M2 track along the keep-out's top edge, from global routing on (earlier stages from repair-1's build); reroutes of repair-1's second ECO round: 2 markers with an M3 obstruction, 0 with the M2 one at 7 and at 6 threads; ECO in one round; whole sign-off with ``--record`` ``SIGNOFF PASS``, 29 passed; drop (sign-off) 1.98% / 2.22% at TT, 2.06% / 2.31% at SS, 2.07% / 2.33% at FF
+     - +0.0076 (SS)
+     - 0
+     - +0.0159 (FF)
+     - 0
+     - 0 in sign-off's windows; 0 router violations
+     - core 40,769, cells 9,861 um2
 
 Releases
 --------
@@ -387,6 +396,9 @@ CI times
    * - ``4ef6949``
      - 1,255 s
      - machine of close-10 (present), otherwise idle (release 1.6; twelve bench runs with the longer tone_maps and tables)
+   * - ``ee864bd``
+     - 1,244 s
+     - the same machine (repair-1, close-11), at lowered priority beside the ECO stage of close-11's build
 
 The flow side (through placement) sets the time, and the testbench side
 (testbench, coverage and mutants) runs beside it.
