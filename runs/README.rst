@@ -263,7 +263,7 @@ column.
      - core 40,769, cells 9,862 um2
    * - ``close-11.rst``
      - ``ee864bd``
-     - an M2 obstruction over the lowest M2 track along the keep-out's top edge, from global routing on (earlier stages from repair-1's build); reroutes of repair-1's second ECO round: 2 markers with an M3 obstruction, 0 with the M2 one at 7 and at 6 threads; ECO in one round; whole sign-off with ``--record`` ``SIGNOFF PASS``, 29 passed; drop (sign-off) 1.98% / 2.22% at TT, 2.06% / 2.31% at SS, 2.07% / 2.33% at FF
+     - an M2 obstruction over the lowest M2 track along the keep-out's top edge, from global routing on (earlier stages from repair-1's build); reroutes of repair-1's second ECO round: 2 markers with an M3 obstruction, 0 with the M2 one at 7 and at 6 threads; ECO in one round; a clean build at 7 threads gave the same final DEF; whole sign-off with ``--record`` ``SIGNOFF PASS``, 29 passed; drop (sign-off) 1.98% / 2.22% at TT, 2.06% / 2.31% at SS, 2.07% / 2.33% at FF
      - +0.0076 (SS)
      - 0
      - +0.0159 (FF)

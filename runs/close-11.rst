@@ -233,6 +233,20 @@ and FF within 5.0 ps of the flat design), the own drop check at TT read
 
 ``make signoff`` took 3,120 s in all, on an otherwise idle machine.
 
+A second build from an empty build folder
+------------------------------------------
+
+A clean checkout of ``9e6a58a`` (the same flow files as ``ee864bd``) ran
+``make final FLOW_THREADS=7`` from synthesis, beside CI for its first 26 minutes.
+Global routing gave the same summary as the build above, the detailed
+router the same violation counts after each round (32,147 down to 0) in
+detailed routing and in the ECO round (32,230 down to 0), the ECO stage the
+same summary, and the final DEF is byte for byte the one signed off above.
+Stage times: placement 864 s, tree 494 s, global route 688 s, detailed
+route 2,185 s, ECO 2,416 s, finish 119 s; 7,027 s from synthesis to the
+final database. So at 7 and at 8 threads this machine builds one layout,
+and the thread count alone does not explain the other machines' result.
+
 Outcome
 -------
 
@@ -251,5 +265,5 @@ Not shown, and still open:
   obstruction beside a rail stack was seen in repair-1's second round (not
   taken), and the via pads listed above along the keep-out's sides would
   break the rule if the router used those tracks there.
-* The reroute trials ran on one round's database; the full build ran at 8
-  threads only.
+* The reroute trials ran on one round's database, and both full builds
+  gave the same layout, so the halo has been seen in one layout only.
